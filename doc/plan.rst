@@ -1,0 +1,457 @@
+Coastline-CTU specification
+===========================
+
+Coastline-CTU keeps the inverse of the regularized Gram matrix of each of
+the 91 sub-bands of one 100 MHz, 30 kHz carrier current from one OFDM symbol
+to the next. A full inverter outside the block sends each inverse as an
+anchor at DMRS symbols. On every other symbol the channel estimator sends one
+delta factor per sub-band, and the block applies a rank-2 Hermitian Woodbury
+correction to the stored inverse and streams the updated inverse to the
+MU-MIMO detector. The baseband SoC carries four of these blocks, one per
+carrier.
+
+The block is one flat level, ``ctu``, in ASAP7 at 1.0 GHz: about 50,000
+standard cells and 20 SRAM macros, with full scan and memory BIST. This
+document is the specification that the reference model, the RTL and the
+testbench are written from. The ports, packets and registers are specified in
+the interface specification (Coastline-CTU interface specification).
+
+Function
+--------
+
+Let P be the stored 16x16 Hermitian inverse of a sub-band, U the 16x2 complex
+delta factor and W the diagonal matrix of the two real weights. One update
+computes:
+
+.. code-block:: text
+
+   V  = P U                 16x2
+   S  = W^-1 + U^H V        2x2 Hermitian
+   T  = S^-1                one real reciprocal, of det S
+   Z  = V T                 16x2
+   P' = P - Z V^H           upper triangle only
+
+The delta packet carries the weights as their reciprocals, so the block needs
+exactly one reciprocal per update.
+
+Storage of P
+~~~~~~~~~~~~
+
+P is stored as 2x2 tiles of its upper triangle. Tile (a, b) with a <= b holds
+P[2a+i][2b+j] for i, j in {0, 1}: four complex entries of 32 bits, one
+128-bit word. A sub-band has 36 tiles, numbered row by row:
+
+.. code-block:: text
+
+   t(a, b) = 8a - a(a-1)/2 + (b - a)      t(0,0) = 0, t(0,7) = 7, t(1,1) = 8, ..., t(7,7) = 35
+
+Within a word, entry e = 2i + j occupies bits [32e+31:32e], with the real
+part (I) in the low 16 bits and the imaginary part (Q) in the high 16 bits.
+
+For the arithmetic the full matrix is read from the stored tiles: for a <= b
+the entry is the stored one, and for a > b it is the conjugate of the stored
+transposed entry, P[2a+i][2b+j] = conj(P[2b+j][2a+i]) from tile (b, a). The
+lower entry of a diagonal tile is used as stored.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every quantity is an integer with a fixed scale. Complex values are pairs of
+such integers.
+
+========================  ========  =========  ======================================
+quantity                  bits      scale      note
+========================  ========  =========  ======================================
+P, U, V, Z, T entries     16 + 16   2^-14      signed I and Q, range [-2, 2)
+1/w0, 1/w1                16        2^-10      signed, range [-32, 32)
+accumulators              40 + 40   2^-28      signed, no wrap for any input
+S entries                 18 (+18)  2^-12      S00, S11 real, S01 complex
+det S                     37        2^-24      signed
+reciprocal mantissa q     16        see below  unsigned, bit 15 set
+========================  ========  =========  ======================================
+
+Two operations are used throughout. round(x, s) for s >= 1 is
+floor((x + 2^(s-1)) / 2^s), an arithmetic right shift after adding half an
+LSB (round half up). satN(x) clamps x to [-2^(N-1), 2^(N-1) - 1]. Real and
+imaginary parts are rounded and saturated separately. A complex product
+(a + jb)(c + jd) is (ac - bd) + j(ad + bc), exact in integers, and conj(c + jd)
+is c - jd.
+
+Every sum below is exact in 40 bits: a product of two 16-bit entries is at
+most 2^31 in magnitude, a sum of 16 such terms at most 2^35, and the weight
+term at most 2^33. The order of the additions therefore does not change any
+result, and the lanes may split a sum as they like.
+
+The update, bit for bit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Phase A, for r in 0..15 and k in {0, 1}:
+
+.. code-block:: text
+
+   accV[r][k] = sum over j of P[r][j] * U[j][k]
+   V[r][k]    = sat16(round(accV[r][k], 14))
+
+Phase B, for the three unique entries of S:
+
+.. code-block:: text
+
+   accS[k][l] = sum over j of conj(U[j][k]) * V[j][l]          (k, l) in (0,0), (1,1), (0,1)
+   S00 = sat18(round(Re accS[0][0] + (1/w0) * 2^18, 16))
+   S11 = sat18(round(Re accS[1][1] + (1/w1) * 2^18, 16))
+   S01 = sat18(round(accS[0][1], 16))                          real and imaginary parts
+
+The imaginary parts of accS[0][0] and accS[1][1] are not used, and S10 is
+taken as conj(S01).
+
+Phase C, the solver:
+
+.. code-block:: text
+
+   D  = S00 * S11 - Re(S01)^2 - Im(S01)^2                      exact, 37 bits, scale 2^-24
+   sg = 1 if D < 0 else 0
+   a  = |D|, or 1 if D = 0
+   n  = position of the leading one of a                       0 <= n <= 36
+   m  = floor(a * 2^(15-n))                                    16 bits, 2^15 <= m < 2^16
+   q  = floor((2^31 - 1) / m)                                  16 bits, 2^15 <= q < 2^16
+   h  = n - 10
+   f(x) = sat16(round(x, h))      if h >= 1
+          sat16(x * 2^(-h))       if h <= 0
+   s(x) = -x if sg = 1 else x
+   T00 = f(s(S11) * q)
+   T11 = f(s(S00) * q)
+   T01 = f(s(-Re S01) * q) + j f(s(-Im S01) * q)
+   T10 = conj(T01)
+
+This follows from 1/D ~ q * 2^(-16-n) at the integer scale, so that
+T00 = S11 / D lands at scale 2^-14 after the shift h. A determinant of zero is
+not an error: the reciprocal saturates and the update goes on.
+
+Phase D, for r in 0..15 and k in {0, 1}:
+
+.. code-block:: text
+
+   accZ[r][k] = V[r][0] * T[0][k] + V[r][1] * T[1][k]
+   Z[r][k]    = sat16(round(accZ[r][k], 14))
+
+Phase E, for every entry (r, c) of every stored tile:
+
+.. code-block:: text
+
+   accP     = P[r][c] * 2^14 - Z[r][0] * conj(V[c][0]) - Z[r][1] * conj(V[c][1])
+   P'[r][c] = sat16(round(accP, 14))
+
+after which, in each diagonal tile (a, a), the lower entry is replaced by the
+conjugate of the upper one, P'[2a+1][2a] = conj(P'[2a][2a+1]), and the
+imaginary parts of P'[2a][2a] and P'[2a+1][2a+1] are cleared. The stored
+inverse therefore stays Hermitian under rounding. P' replaces P in the store,
+and the 36 tiles of P' are the update's output, in tile order t = 0 to 35.
+
+The reference model in model/ computes exactly this, and the testbench checks
+every output word against it.
+
+Phases and cycle budget
+-----------------------
+
+The update runs on ``LANES`` complex multiply-accumulate lanes. Each lane does
+one complex MAC per cycle: four 16x16 multipliers in two pipeline stages and
+a 40-bit accumulator pair. ``LANES`` is a parameter of the RTL, 4 as planned,
+and the architecture accepts 4 to 6 (three lanes need about 357 cycles an
+update and miss the targets below).
+
+With four lanes, phase A works through the eight row pairs of V. For row pair
+a it reads the eight tiles of block row a of the full matrix, right of the
+diagonal as stored and left of it from the upper triangle, transposed and
+conjugated after the operand flop. Each lane owns one of the row pair's four
+targets V[2a+r][k] and does two MACs a tile, so a tile takes two cycles.
+Off-diagonal tiles are read twice, 64 reads in 128 cycles. With five or six
+lanes the 32 targets are dealt to the lanes in order, at most two row pairs
+are in flight, and the bank still supplies at most one tile a cycle.
+
+===== ============================================== ============ ===============
+phase work                                           complex MACs cycles (4 lanes)
+===== ============================================== ============ ===============
+A     V = P U, 64 tile reads                         512          128
+B     S = W^-1 + U^H V, three unique entries         48           12
+C     det, reciprocal and T in the solver                         12 or less
+D     Z = V T                                        64           16
+E     P' = P - Z V^H, read and write-back alternate  288          72
+\     pipeline fill and drain between phases                      20 or less
+\     total                                          912          260 or less
+===== ============================================== ============ ===============
+
+Phase E works in tile order, so the rows of Z that phase D finishes first are
+used first. U of the next sub-band is loaded into the lanes during phase E,
+which no longer needs U.
+
+Throughput and latency targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ======================================================= =========
+figure                    definition                                              limit
+========================= ======================================================= =========
+``update_cycles``         longest interval between the last output words of two    260
+                          consecutive updates while the engine is never idle
+                          and the output is never held
+``latency_cycles``        longest time from the transfer of a delta's last word    340
+                          to the transfer of the last word of its update packet,
+                          with ``out_ready`` held high
+``sweep_cycles``          from a symbol's first delta word to the last word of     35,700
+                          its 91st update packet, deltas sent as fast as the
+                          link takes them
+``mbist_cycles``          from the transfer of the configuration write that        10,000
+                          starts MBIST to ``STATUS.mbist_done``
+========================= ======================================================= =========
+
+The latency bound holds for any arrival pattern because the ingress accepts
+the last word of a delta only when the engine can start that update within 60
+cycles, and holds ``in_ready`` low until then. Throughput is not lost, since
+the engine is the bottleneck. 91 updates take about 91 x 260 = 23,660 cycles
+of a symbol's 35,700.
+
+Memories
+--------
+
+All 20 macros are the ASAP7 platform's fakeram views: 19 of
+``fakeram_256x128`` and one ``fakeram7_256x32``. Each is single-ported with a
+registered read (data one cycle after the access), and each sits behind a
+memory BIST collar.
+
+=========== ========================== ========================================================
+store       macros                     organization
+=========== ========================== ========================================================
+inverse     13 x 256x128, I0 to I12    sub-band s in bank s mod 13, word (s div 13) x 36 + t;
+                                       252 of 256 words used
+delta       6 x 256x128, D0 to D5      half h in banks 3h to 3h+2; word g = 8s + w of the half
+                                       (w the factor word) in bank 3h + g div 256 at g mod 256;
+                                       728 of 768 words used a half
+weights     1 x 256x32, W              word 128h + s holds {1/w1, 1/w0}, 1/w0 in bits [15:0]
+=========== ========================== ========================================================
+
+Sub-bands that arrive in index order lie in different inverse banks, so the
+write-back of sub-band s does not meet the reads of sub-band s+1. Other orders
+are held by the bank interlock of the sequencer. The weights macro is shared
+by the ingress, which writes it, and the factor loader, which reads it. The
+loader wins a conflict and the ingress holds its word for a cycle. The same
+rule holds in the delta banks.
+
+Inverse read path
+~~~~~~~~~~~~~~~~~
+
+The read from the inverse store into the lanes is one cycle: macro access, the
+collar's test bypass mux, the 13-way bank select, and the lane operand flop.
+Nothing else is in that cycle. Transposition, conjugation and sign selection
+happen after the operand flop. The estimate at SS, with the 10% derate of the
+typical-only macro view:
+
+================================================ ======
+part                                             ps
+================================================ ======
+macro clock to read data                         240
+repeated wire from the farthest bank             200
+13-way bank select                               70
+collar bypass mux                                20
+operand flop setup                               25
+setup uncertainty                                30
+clock OCV                                        15
+total                                            600
+================================================ ======
+
+That leaves about 400 ps against the 50 ps of setup slack that every macro
+path must keep in ``func``, before the macro clock lead.
+
+Units
+-----
+
+============================ =================================================================
+module                       job
+============================ =================================================================
+``ctu``                      top: ports, reset synchronizer, units
+``ctu_ingress``              skid buffer, packet parsing, anchors to the inverse store, deltas
+                             to the delta store, configuration to ``ctu_config``, pending
+                             slots, anchored bits, latency hold
+``ctu_config``               registers and read responses
+``ctu_sequencer``            phases, tile addresses, bank interlock, hazards, work queue
+``ctu_factor_loader``        reads U and the weights of the next sub-band into the lanes
+``ctu_lane_array``           ``LANES`` lanes, operand flops, V, Z, U and S register files
+``ctu_mac_lane``             one complex MAC with a two-stage multiplier and 40-bit accumulators
+``ctu_solver``               det S, the reciprocal, T
+``ctu_reciprocal``           q = floor((2^31 - 1) / m), two quotient bits a cycle
+``ctu_inv_store``            13 banks, bank select, write-back, anchor write port
+``ctu_delta_store``          6 delta banks and the weights macro, two halves by symbol
+``ctu_out_stream``           output register, packet framing, FIFO for backpressure
+``ctu_mbist``                March C- controller, collar select, two test groups
+``ctu_mem_collar``           one per macro: BIST mux, registered broadcast, compare, bypass
+``ctu_sram_256x128``,        the only modules that name a macro
+``ctu_sram_256x32``
+``ctu_clock_gate``           the only module that names the ICG cell
+``ctu_reset_sync``           reset synchronizer, both edges
+============================ =================================================================
+
+Packet order
+~~~~~~~~~~~~
+
+Packets take effect in link order for each sub-band. An anchor that follows a
+delta of the same sub-band is written after that update's write-back, and a
+delta that follows an anchor uses the anchored inverse. The ingress holds
+``in_ready`` low rather than reorder. An anchor is stored and produces no
+output.
+
+The sequencer keeps a work queue of accepted deltas. It stalls a delta whose
+bank (sub-band mod 13) is still taking the previous update's write-back.
+Anchor writes go to the inverse store in any cycle in which the engine does
+not use that bank. Phase E uses its bank in every cycle, so an anchor for
+that bank waits until phase E ends.
+
+Each sub-band has an anchored bit. Reset and the start of MBIST clear them
+all. The first word of an anchor clears its sub-band's bit before the first
+tile is written, and the bit is set again only when exactly 36 tile words
+have arrived with ``in_last`` on the last. A delta for a sub-band whose bit is
+clear is dropped and counted. A reset in mid-update, or a malformed anchor,
+therefore never leaves a half-written inverse in use.
+
+Factor slots
+~~~~~~~~~~~~
+
+The delta store has 2 x 91 factor slots, one per half and sub-band. The
+ingress writes the half selected by its own half bit, which reset clears and
+each ``sym_strobe`` pulse flips. A slot's pending bit is set when its delta is
+complete and queued, and cleared when the factor loader has read it. The
+ingress holds ``in_ready`` low while the slot that a delta header names is
+still pending, so long backpressure and a doubled or missing strobe never
+overwrite a factor that was not used. A strobe that finds any pending bit set
+sets the sticky ``STATUS.overrun`` bit.
+
+Clocks, resets and modes
+------------------------
+
+There is one clock, ``clk``. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in every mode. Timing is signed off at SS (0.63 V, 100 C) and FF, with
+5% derates on cells and nets and 10% on the macros, whose Liberty is typical
+only.
+
+============== ========== ============ ========= ================== ==========================================
+mode           clk period ``test_mode`` ``scan_en`` collar select     timed
+============== ========== ============ ========= ================== ==========================================
+``func``       1.0 ns     0 (case)     0 (case)  functional (case)  every functional path, macro paths with
+                                                                    50 ps of margin
+``scan_shift`` 10 ns      1 (case)     timed     free               shift, capture and the scan enable itself
+``mbist``      1.0 ns     0 (case)     0 (case)  free               BIST and functional paths through the
+                                                                    collars, and the select
+============== ========== ============ ========= ================== ==========================================
+
+The collar select comes from one register in ``ctu_mbist``. Only the ``func``
+constraints hold it by case analysis, so that its own switch is timed in
+``mbist``. The controller keeps every macro idle for two cycles on each side
+of a switch.
+
+Reset
+~~~~~
+
+``rst_n`` is active low and asynchronous to ``clk``. ``ctu_reset_sync``
+samples both of its edges through two flops without reset, so that every port
+changes on a clock edge. The synchronizer's output clears the port flops of
+``in_ready`` and ``out_valid``, and a third flop resets the rest of the logic
+one cycle later. Every other control flop has a synchronous reset. Data
+registers that are always written before they are read have none. In
+``test_mode`` both reset outputs are taken from ``rst_n`` directly, so that
+scan controls them.
+
+``rst_n`` must stay low for at least 4 cycles of ``clk``, with ``clk``
+running. That covers the two synchronizer stages, the port flops and the
+core reset flop. A reset clears every control register: anchored bits,
+pending bits, work queue, half bit, counters, sticky bits, MBIST state and
+results, and any packet in progress at either port. Macro contents are kept
+but no longer trusted, since every anchored bit is clear.
+
+``in_ready`` and ``out_valid`` fall at the third rising edge of ``clk`` after
+``rst_n`` falls at the latest. A transfer at an earlier edge is taken by logic
+that is not yet in reset, and is lost with that logic's state. ``in_ready``
+rises no earlier than the fourth edge after ``rst_n`` rises, and the first
+transfer after that is accepted.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are the kit's ICG behind ``ctu_clock_gate``, with ``test_mode`` on
+the test enable, so scan shift clocks every flop.
+
+Test
+----
+
+Scan
+~~~~
+
+Full scan with 32 chains of at most 500 flops, balanced and stitched in
+placement order after the first global placement. Flops are swapped for the
+kit's scan flops (SDFH) after the floorplan. These have only QN, so a chain
+may invert between flops. The two reset synchronizer flops are left out of
+scan. The scan ports stand in the RTL, with ``scan_out`` tied low until
+stitching. The collar's read bypass passes the macro's registered write data
+to its read side in ``test_mode``, so the logic behind a macro is testable.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST runs March C- on every macro from a configuration write:
+
+.. code-block:: text
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+That is 10 operations a word, one a cycle, 2,560 cycles a macro. A 0 is an
+all-zeros word and a 1 all ones. Two groups of ten macros run one after the
+other, so at most half the macros are active at once:
+
+======= ==============================================================
+group   macros
+======= ==============================================================
+A       D0, D2, I1, I3, I5 (north row); D4, W, I8, I10, I12 (south row)
+B       D1, I0, I2, I4, I6 (north row); D3, D5, I7, I9, I11 (south row)
+======= ==============================================================
+
+The groups alternate along each macro row, so each facing pair has one macro
+in each group and no half of the block draws all its current at once. The
+whole test takes about 5,200 cycles against the 10,000 allowed. The
+controller's broadcast is registered again in each collar, and each collar
+keeps its own fail bit, readable by configuration packet with busy and done.
+Macro index i in ``MBIST_FAIL`` is I0 to I12 for 0 to 12, D0 to D5 for 13 to
+18 and W for 19.
+
+A MBIST start waits until the engine is idle and the work queue empty, then
+clears every anchored bit, since March C- overwrites the inverses. While MBIST
+runs, the ingress takes configuration packets but holds an anchor or delta
+header until MBIST is done.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   north  +-----------------------------------------------------------------+
+          | D0  D1 | D2  I0 | I1  I2 | I3  I4 | I5  I6 |     (R0, MY pairs) |
+   west   |  ingress  config  loader | MAC lanes, solver | output           | east
+   in_*   |  mbist   sequencer       | bank select       | stream           | out_*
+          | D3  D4 | D5  W  | I7  I8 | pins | I9  I10 | I11 I12 (MX, R180) |
+   south  +-----------------------------------------------------------------+
+                                     clk rst_n sym test scan
+
+The core is a 4:3 rectangle whose area is (macro area + cell area after the
+scan swap, with taps) / 0.52. The macros stand upright in a north row and a
+south row, flush with the core edge, in five facing pairs a row around pin
+channels of about 18 um, where the collars sit. North macros are placed R0
+and MY and south macros MX and R180, so that the read data pins, in the lower
+37 um of a macro as drawn, face the middle band. The delta store and the
+weights lie west near the ingress and loader, the inverse banks centre and
+east around the lanes, and the output streamer by the east edge. The south
+row leaves a gap near its middle for the south pins, and the clock root sits
+above it.
+
+Signals route on M1 to M7. The SoC reserves 32 of every 96 M7 tracks, that is
+2.048 um of every 6.144 um counted from the die's west edge, over the whole
+die, for its antenna-stream buses. These carry routing blockages, and the
+grid's via stacks avoid them. The power grid is M1 and M2 rails, M5 and M6
+straps, and M8 and M9 straps with the supply pins on M9. Macros join the grid
+through M5 over their M4 supply pins. For static IR drop each 256x128 macro
+counts 5 mW and the 256x32 1.5 mW while accessed, and the drop is at most 3%
+on each rail.
