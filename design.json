@@ -21,21 +21,66 @@
     "rtl/ctu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ctu_tb",
-    "files": ["tb/ctu_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/ctu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=mbist",
+      "+test=mbist_fault +ram_fault=fakeram7_256x32",
+      "+test=mbist_fault_all +ram_fault=fakeram_256x128",
+      "+test=reset",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=strobes",
+      "+test=backpressure",
+      "+test=long_track",
+      "+test=banks"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ctu_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ctu_func.sdc"]},
-  "goal": {"figure": "bench_update_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ctu_func.sdc",
+      "constraints/ctu_scan_shift.sdc",
+      "constraints/ctu_mbist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
