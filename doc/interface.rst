@@ -110,7 +110,8 @@ last word, or a word with ``in_first`` before it ends. The ingress counts each
 malformed packet once in ``BAD_PACKETS`` and writes nothing for it, with two
 exceptions. An anchor has already written its tiles by the time a wrong
 length shows, so its sub-band's anchored bit stays clear until a good anchor
-arrives. A delta's factor words are written but the delta is never queued.
+arrives. A delta's factor words are written but the delta is never queued. A
+malformed delta for an unanchored sub-band counts in ``BAD_PACKETS`` only.
 
 A word with ``in_first`` always starts a new packet, and the packet it cut
 short is malformed. Words that arrive outside a packet (without ``in_first``
@@ -126,26 +127,30 @@ Registers
 Registers are 32 bits wide, at 8-bit addresses. A write to a read-only or
 unused address is ignored, and a read of an unused address returns 0.
 
-======= ================ ==== ===========================================================
-address name             kind fields
-======= ================ ==== ===========================================================
-0x00    ``ID``           RO   0x43540001
-0x01    ``CONTROL``      WO   bit 0 ``mbist_start``: 1 starts MBIST; bit 1 ``clear``:
-                              1 clears ``BAD_PACKETS``, ``DROPPED_DELTAS`` and
-                              ``STATUS.overrun``; reads return 0
-0x02    ``STATUS``       RO   bit 0 ``overrun`` (sticky); bit 1 ``mbist_busy``;
-                              bit 2 ``mbist_done``; bit 3 ``mbist_fail`` (any macro);
-                              bit 4 ``engine_busy``; bit 5 ``half``, the half the
-                              ingress writes
-0x03    ``BAD_PACKETS``  RO   [15:0] malformed packets, saturating at 0xffff
-0x04    ``DROPPED_DELTAS`` RO [15:0] deltas dropped for an unanchored sub-band,
-                              saturating
-0x05    ``MBIST_FAIL``   RO   [19:0] one bit a macro, 1 = failed the last MBIST run
-0x06    ``SYMBOLS``      RO   [15:0] ``sym_strobe`` pulses since reset, wrapping
-0x07    ``MBIST_CYCLES`` RO   [15:0] cycles of the last MBIST run, from start to done
-======= ================ ==== ===========================================================
+======= ==================== ==== ===========================================================
+address name                 kind fields
+======= ==================== ==== ===========================================================
+0x00    ``ID``               RO   0x43540001
+0x01    ``CONTROL``          WO   bit 0 ``mbist_start``: 1 starts MBIST; bit 1 ``clear``:
+                                  1 clears ``BAD_PACKETS``, ``DROPPED_DELTAS`` and
+                                  ``STATUS.overrun``; reads return 0
+0x02    ``STATUS``           RO   bit 0 ``overrun`` (sticky); bit 1 ``mbist_busy``;
+                                  bit 2 ``mbist_done``; bit 3 ``mbist_fail`` (any macro);
+                                  bit 4 ``engine_busy``; bit 5 ``half``, the half the
+                                  ingress writes
+0x03    ``BAD_PACKETS``      RO   [15:0] malformed packets, saturating at 0xffff
+0x04    ``DROPPED_DELTAS``   RO   [15:0] deltas dropped for an unanchored sub-band,
+                                  saturating
+0x05    ``MBIST_FAIL``       RO   [19:0] one bit a macro, 1 = failed the last MBIST run
+0x06    ``SYMBOLS``          RO   [15:0] ``sym_strobe`` pulses since reset, wrapping
+0x07    ``MBIST_CYCLES``     RO   [15:0] cycles of the last MBIST run, from start to done
+======= ==================== ==== ===========================================================
 
 ``mbist_done`` is set when a run ends and cleared when the next one starts.
+``MBIST_CYCLES`` counts while a run is busy and holds its count after the run
+ends. A ``CONTROL`` write that sets ``mbist_start`` while MBIST is waiting to
+start or running is ignored. Where a ``clear`` and a count meet in one cycle,
+the clear wins.
 ``engine_busy`` is 1 while an update is queued or in flight.
 
 Symbol strobe
@@ -171,7 +176,8 @@ delta for an unanchored sub-band          dropped, counted in ``DROPPED_DELTAS``
 two sub-bands of one bank                 updated one after the other in link order; the second waits for
 (s, s + 13)                               the first's write-back
 anchor for the bank in phase E            written after phase E ends; order against other packets as above
-delta whose factor slot is pending        ``in_ready`` held low after the header until the slot is free
+delta whose factor slot is pending        the header waits until the slot is free; ``in_ready`` falls within
+                                          three words after the header
 last word of a delta                      taken only when the engine can start the update within 60 cycles
 configuration read and an update packet   a read response never splits an update packet; between packets
                                           the order of responses and updates is free; responses keep the

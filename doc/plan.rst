@@ -143,7 +143,9 @@ Phase E, for every entry (r, c) of every stored tile:
 
 after which, in each diagonal tile (a, a), the lower entry is replaced by the
 conjugate of the upper one, P'[2a+1][2a] = conj(P'[2a][2a+1]), and the
-imaginary parts of P'[2a][2a] and P'[2a+1][2a+1] are cleared. The stored
+imaginary parts of P'[2a][2a] and P'[2a+1][2a+1] are cleared. The conjugate
+negates in 16 bits without saturation, so an imaginary part of -32768 stays
+-32768. The stored
 inverse therefore stays Hermitian under rounding. P' replaces P in the store,
 and the 36 tiles of P' are the update's output, in tile order t = 0 to 35.
 
@@ -172,16 +174,17 @@ are in flight, and the bank still supplies at most one tile a cycle.
 phase work                                           complex MACs cycles (4 lanes)
 ===== ============================================== ============ ===============
 A     V = P U, 64 tile reads                         512          128
-B     S = W^-1 + U^H V, three unique entries         48           12
+B     S = W^-1 + U^H V, three unique entries         48           16
 C     det, reciprocal and T in the solver                         12 or less
 D     Z = V T                                        64           16
 E     P' = P - Z V^H, read and write-back alternate  288          72
-\     pipeline fill and drain between phases                      20 or less
+\     pipeline fill and drain between phases                      16 or less
 \     total                                          912          260 or less
 ===== ============================================== ============ ===============
 
-Phase E works in tile order, so the rows of Z that phase D finishes first are
-used first. U of the next sub-band is loaded into the lanes during phase E,
+Phase B puts each of the three entries of S on one lane, with no sum across
+lanes, so it takes 16 cycles. Phase E works in tile order, so the rows of Z
+that phase D finishes first are used first. U of the next sub-band is loaded into the lanes during phase E,
 which no longer needs U.
 
 Throughput and latency targets
@@ -330,15 +333,15 @@ There is one clock, ``clk``. Setup uncertainty is 30 ps and hold uncertainty
 5% derates on cells and nets and 10% on the macros, whose Liberty is typical
 only.
 
-============== ========== ============ ========= ================== ==========================================
-mode           clk period ``test_mode`` ``scan_en`` collar select     timed
-============== ========== ============ ========= ================== ==========================================
-``func``       1.0 ns     0 (case)     0 (case)  functional (case)  every functional path, macro paths with
-                                                                    50 ps of margin
-``scan_shift`` 10 ns      1 (case)     timed     free               shift, capture and the scan enable itself
-``mbist``      1.0 ns     0 (case)     0 (case)  free               BIST and functional paths through the
-                                                                    collars, and the select
-============== ========== ============ ========= ================== ==========================================
+=============== =========== =============== ============= ================== ==========================================
+mode            clk period  ``test_mode``   ``scan_en``   collar select      timed
+=============== =========== =============== ============= ================== ==========================================
+``func``        1.0 ns      0 (case)        0 (case)      functional (case)  every functional path, macro paths with
+                                                                             50 ps of margin
+``scan_shift``  10 ns       1 (case)        timed         free               shift, capture and the scan enable itself
+``mbist``       1.0 ns      0 (case)        0 (case)      free               BIST and functional paths through the
+                                                                             collars, and the select
+=============== =========== =============== ============= ================== ==========================================
 
 The collar select comes from one register in ``ctu_mbist``. Only the ``func``
 constraints hold it by case analysis, so that its own switch is timed in
@@ -367,8 +370,9 @@ but no longer trusted, since every anchored bit is clear.
 ``in_ready`` and ``out_valid`` fall at the third rising edge of ``clk`` after
 ``rst_n`` falls at the latest. A transfer at an earlier edge is taken by logic
 that is not yet in reset, and is lost with that logic's state. ``in_ready``
-rises no earlier than the fourth edge after ``rst_n`` rises, and the first
-transfer after that is accepted.
+rises at the fourth edge after ``rst_n`` rises, never earlier, and the first
+transfer after that is accepted. The testbench checks the lower bound and
+that the first offered word after the reset is taken.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -104,8 +104,9 @@ Memory collar
 32 and picks the wrapper; ``GROUP`` is 0 for MBIST group A and 1 for B.
 
 ================================ ====== ===========================================================
-``clk``, ``rst_n``, ``test_mode``  in
-``func_ce``, ``func_we``,        in     functional access, from registers of the store
+``clk``, ``rst_n``,              in
+``test_mode``
+``func_ce``, ``func_we``,        in     functional access from the store
 ``func_addr[7:0]``,
 ``func_wdata[WIDTH-1:0]``
 ``func_rdata[WIDTH-1:0]``        out    read data one cycle after the access: the macro's, or in

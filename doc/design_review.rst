@@ -1,0 +1,146 @@
+Coastline-CTU design review
+===========================
+
+The plan was reviewed against the block implementation specification before
+design work began, by reading and hand calculation. Each finding below had a
+failing case worked through the plan, and the plan was corrected. A second
+reading of the corrected plan found four more cases (R15 to R18), which were
+settled in the specification before the RTL was written. The last column
+names the test or run that shows the fix; a run that has not been made yet is
+marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - All 91 deltas of a symbol arrive back to back; sub-band 1 waits for
+       sub-band 0's whole update and its latency reaches about 510 cycles.
+     - serious
+     - The ingress takes a delta's last word only when the engine can start
+       it within 60 cycles.
+     - bench run ``test=workload``, which checks every latency against 340
+   * - R2
+     - ``scan_en`` held by case analysis in every mode, so no scan enable
+       pin and no shift-to-capture switch is ever timed.
+     - serious
+     - ``scan_shift`` holds only ``test_mode`` and times ``scan_en`` as an
+       input at 40% of 10 ns.
+     - sign-off timing and sdc checks in ``scan_shift`` (planned)
+   * - R3
+     - ``rst_n`` falls 300 ps before an edge with a transfer on the input;
+       ``in_ready`` stays high through it and the resetting ingress drops a
+       word that the estimator counts.
+     - serious
+     - Superseded by R16: both edges of ``rst_n`` are synchronized, the port
+       flops of ``in_ready`` and ``out_valid`` clear first, and the logic
+       behind them one cycle later.
+     - bench run ``test=reset``
+   * - R4
+     - Long output backpressure across a strobe lets the next symbol's
+       factors overwrite slots that were never used.
+     - serious
+     - A pending bit for each of the 2 x 91 factor slots, ``in_ready`` held
+       low on a pending slot, sticky ``STATUS.overrun``.
+     - bench run ``test=strobes``
+   * - R5
+     - The collar select is held by case analysis in both ``func`` and
+       ``mbist``, so its switch and the first write after it are never
+       timed.
+     - serious
+     - Only ``func`` holds the select; ``mbist`` times it at 1.0 GHz, and
+       the controller keeps the macros idle two cycles around a switch.
+     - sign-off timing in ``mbist`` (planned)
+   * - R6
+     - A registered ``out_ready`` either loses a word or halves the rate.
+     - serious
+     - ``out_ready`` drives the output register's hold or advance select
+       through a buffer tree.
+     - bench run ``test=backpressure``
+   * - R7
+     - ``LANES`` chosen by cell count alone would pick three lanes, which
+       miss the update and latency targets.
+     - serious
+     - ``LANES`` is chosen from 4 to 6, nearest 50,000 cells, and phase A is
+       organized by row pair for any of them.
+     - first synthesis at 4, 5 and 6 lanes (Coastline-CTU run records,
+       synthesis)
+   * - R8
+     - Rounding in phase E lets diagonal tiles drift from Hermitian.
+     - minor
+     - The lower entry of a diagonal tile is written as the conjugate of the
+       upper one, and diagonal imaginary parts are cleared.
+     - bench run ``test=long_track``
+   * - R9
+     - Phases D and E were assumed to overlap, but phase D keeps every lane
+       busy.
+     - minor
+     - Phase E works in tile order after phase D; the budget adds them.
+     - bench run ``test=workload`` (``update_cycles``)
+   * - R10
+     - The outline came to 53.2% utilization, not 52%, and ignored the scan
+       swap.
+     - minor
+     - The core is sized from the cell area after the scan swap, with taps.
+     - floorplan check script
+   * - R11
+     - South macros placed R0 and MY put their read pins at the die edge,
+       about 200 ps of wire from the band.
+     - minor
+     - South macros are placed MX and R180, and the read budget carries
+       200 ps of wire.
+     - placed timing of the macro read paths
+   * - R12
+     - A 50 ps macro clock lead at SS is about 27 ps at FF, less than half
+       the derated macro hold.
+     - minor
+     - A lead of about 100 ps at SS, and room for up to 4,000 hold buffers.
+     - hold at FF into every macro input (planned)
+   * - R13
+     - Deltas for sub-bands 0 and 13 use bank 0 back to back, and an anchor
+       for sub-band 91 wraps onto sub-band 0.
+     - minor
+     - A bank interlock in the sequencer, anchor writes arbitrated against
+       phase E, and malformed packets dropped and counted.
+     - bench run ``test=banks``
+   * - R14
+     - A reset in mid-update leaves a half-updated inverse in use.
+     - minor
+     - An anchored bit per sub-band, cleared by reset; deltas for an
+       unanchored sub-band are dropped and counted.
+     - bench run ``test=reset``
+   * - R15
+     - A reset of this block alone in mid-packet leaves both links out of
+       step: the estimator finishes a delta that the ingress reads as a
+       header, and the detector takes the next header as a tile.
+     - serious
+     - ``in_first`` and ``out_first`` mark packet starts. After a reset the
+       ingress discards words until ``in_first``, and the detector abandons
+       an unfinished packet at ``out_first``.
+     - bench run ``test=reset``
+   * - R16
+     - An asynchronous assertion of the reset moves ``in_ready`` and
+       ``out_valid`` inside the neighbours' setup window.
+     - serious
+     - Both edges of ``rst_n`` are synchronized, so every port changes on a
+       clock edge. The port flops clear first and the logic one cycle later.
+     - bench run ``test=reset``; sign-off crossings (planned)
+   * - R17
+     - MBIST overwrites every inverse but leaves the anchored bits set, so
+       the next delta streams an inverse made of test patterns.
+     - serious
+     - MBIST starts only with the engine idle and clears every anchored bit.
+       While it runs, anchors and deltas wait at the ingress.
+     - bench run ``test=mbist``
+   * - R18
+     - An anchor cut short after 20 tiles leaves a mixed inverse that stays
+       marked as anchored.
+     - serious
+     - The first word of an anchor clears its anchored bit, which is set
+       again only after exactly 36 tiles ending with ``in_last``.
+     - bench run ``test=banks``
