@@ -31,3 +31,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asynchronous; both edges pass two synchronizer flops without reset before any logic sees them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "in test_mode the resets follow rst_n directly so that the tester controls them; it is held static during shift"
+
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -1,0 +1,24 @@
+# Coastline-CTU memory BIST mode
+
+set constraints_dir [file dirname [info script]]
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold test_mode low, so that the collars read the macros and not the bypass.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low, so that the scan flops load their functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir ctu_collar_bypass.sdc]
+if {[llength $bypass_outputs]} {
+    # Hold the outputs of the collars' bypass registers. Their clock gate stays
+    # shut outside test_mode, so they hold still, and the scan paths that they
+    # start need no timing here.
+    set_case_analysis 0 $bypass_outputs
+}
+
+source [file join $constraints_dir ctu_environment.sdc]
+source [file join $constraints_dir ctu_links.sdc]

@@ -1,0 +1,56 @@
+# Power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $::env(INPUT_DB)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $units}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps repeat with the M7 reservation and stand in its free part, so the
+# via stacks from M5 to M8 miss the reserved tracks. The offset counts from the
+# core's edge, the reservation from the die's.
+set m5_offset [expr {3.0 - fmod($core_left, 6.144)}]
+if {$m5_offset < 0} { set m5_offset [expr {$m5_offset + 6.144}] }
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 6.144 -offset $m5_offset
+set m6_offset 0.513
+set m6_pitch 5.4
+set m6_pair [expr {0.288 + 0.096 + 0.288}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+
+# Upper straps, with the supply pins on M9. Each M8 strap sits in the middle
+# of the space between two M6 pairs, VDD and VSS in alternate spaces, so the
+# via stacks from M5 to M8 keep clear of the M6 straps of the other supply.
+set m8_width 1.6
+set m8_offset [expr {$m6_offset + $m6_pair + ($m6_pitch - $m6_pair - $m8_width) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m6_pitch - $m8_width}] \
+    -pitch [expr {2 * $m6_pitch}] -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros join through the M5 straps over their M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells {fakeram_256x128 fakeram7_256x32} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+write_db $::env(STAGE_DIR)/ctu.odb
+write_def $::env(STAGE_DIR)/ctu.def
