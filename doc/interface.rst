@@ -40,6 +40,10 @@ pin and its flop, with one exception: ``out_ready`` drives the hold or advance
 select of the output register through a buffer tree, because a full-rate
 valid/ready source must know in the same cycle whether its word was taken.
 
+``scan_out`` carries the last flop of each scan chain. It is defined only in
+scan shift; in functional mode it shows whatever that flop holds, which need
+not be reset.
+
 Links
 -----
 

@@ -54,6 +54,7 @@ module ctu_out_stream (
   logic                pick_update;
   logic                next_valid;
   word_t               next_word;
+  word_t               head_word;
   word_t               hold_word;
   word_t               out_word;
   logic                hold_valid;
@@ -88,8 +89,16 @@ module ctu_out_stream (
   assign pick_response  = resp_valid && !took_response && !packet_open;
   assign pick_update    = !pick_response && update_waiting;
   assign next_valid     = pick_response || pick_update;
-  assign next_word      = pick_response ? '{first: 1'b1, last: 1'b1, data: resp_data}
-                                        : entry[head[POINTER-2:0]];
+  assign head_word      = entry[head[POINTER-2:0]];
+
+  // Clear the flags of an empty word, so that they are never unknown
+  always_comb begin
+    if (pick_response) begin
+      next_word = '{first: 1'b1, last: 1'b1, data: resp_data};
+    end else begin
+      next_word = '{first: pick_update & head_word.first, last: pick_update & head_word.last, data: head_word.data};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
