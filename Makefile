@@ -1,6 +1,7 @@
 # Coastline-CTU implementation flow
 
 include tools/tools.mk
+include scripts/checks.mk
 
 export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export QT_QPA_PLATFORM := offscreen

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Setup slack of the macro paths"""
+
+import argparse
+import os
+import re
+import subprocess
+import time
+
+from checking import Checker, guarded, need
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+TIMER = os.path.join(HERE, "macro_paths.tcl")
+
+# Kinds of line in sign-off's timing facts, as its timing script writes them
+FACT_KINDS = {"sdc", "call", "cell", "cell_arc", "clock", "end", "macro_pin", "port", "register", "sink", "slack",
+              "worst", "warning", "included", "no_view", "derived", "loaded", "unannotated", "pin_latency",
+              "width", "nearest", "reference", "origin", "pad", "diode"}
+
+
+def instance_of(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def read_facts(path):
+    """Macro pins and the worst setup path to each endpoint, from sign-off's timing of one mode and corner."""
+    macro_pins = set()
+    slacks = []
+    ended = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            if kind not in FACT_KINDS:
+                raise ValueError(f"{path} line {number}: unknown line {line[:80]!r}")
+            if kind == "macro_pin":
+                macro_pins.add(fields[1])
+            elif kind == "slack" and fields[1] == "max":
+                if len(fields) != 7:
+                    raise ValueError(f"{path} line {number}: slack line not understood")
+                _, _, role, _, slack, end, start = fields
+                if role == "setup":
+                    slacks.append((float(slack) * 1000, start, end))
+            elif kind == "end":
+                ended = True
+    if not ended:
+        raise ValueError(f"{path} has no end line, so sign-off's timing did not finish")
+    return macro_pins, slacks
+
+
+def run_timer(checker, args, environment, label):
+    """Time the macro paths in OpenROAD; give (side, slack in ps, start, end) for each path, and the macro count."""
+    out = os.path.join(args.build, f"{label}.tsv")
+    log = os.path.join(args.build, f"{label}.log")
+    if os.path.exists(out):
+        os.remove(out)
+    command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", TIMER]
+    environment = dict(os.environ, PROJECT_ROOT=ROOT, MACRO_OUT=os.path.abspath(out),
+                       MACRO_SDC=os.path.abspath(args.sdc), MACRO_MASTERS=args.masters, **environment)
+    checker.progress(f"timing the macro paths in OpenROAD ({label}); log {log}")
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                timeout=args.timeout)
+    checker.progress(f"timer ended after {time.time() - start:.0f} s with exit code {result.returncode}")
+    if result.returncode != 0:
+        raise RuntimeError(f"OpenROAD failed with exit code {result.returncode}; see {log}")
+    need(out)
+    paths = []
+    macros = None
+    ended = False
+    with open(out) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "macros" and len(fields) == 2:
+                macros = int(fields[1])
+            elif fields[0] in ("from", "to") and len(fields) == 4:
+                paths.append((fields[0], float(fields[1]), fields[2], fields[3]))
+            elif fields == ["end"]:
+                ended = True
+            else:
+                raise ValueError(f"{out} line {number}: not understood: {line.strip()!r}")
+    if not ended or macros is None:
+        raise ValueError(f"{out} is incomplete")
+    return paths, macros
+
+
+def signoff_settings(folder):
+    """The Liberty files, database and SPEF that sign-off's own timing session read."""
+    script = os.path.join(folder, "sta.tcl")
+    need(script)
+    with open(script) as handle:
+        text = handle.read()
+    libs = re.search(r"^set ::so::libs \[list (.*)\]$", text, re.M)
+    odb = re.search(r'^set ::so::odb "(.*)"$', text, re.M)
+    spef = re.search(r'^set ::so::spef "(.*)"$', text, re.M)
+    if not (libs and odb and spef):
+        raise ValueError(f"{script}: Liberty files, database or SPEF not found")
+    if not spef.group(1):
+        raise ValueError(f"{script}: sign-off timed this corner without a SPEF")
+    need(odb.group(1), spef.group(1))
+    return {"MACRO_SOURCE": "signoff", "MACRO_LIBS": " ".join(re.findall(r'"([^"]+)"', libs.group(1))),
+            "MACRO_ODB": odb.group(1), "MACRO_SPEF": spef.group(1)}
+
+
+def judge(checker, paths, macros, margin, source):
+    into = [path for path in paths if path[0] == "to"]
+    out = [path for path in paths if path[0] == "from"]
+    reached = {instance_of(path[3]) for path in into}
+    left = {instance_of(path[2]) for path in out}
+    checker.item("macros timed", len(reached) == macros and len(left) == macros and macros > 0,
+                 f"{macros} macros, {len(reached)} with paths in and {len(left)} with paths out ({source})")
+    worst = {}
+    for label, group in (("into", into), ("out of", out)):
+        short = sorted(path for path in group if path[1] < margin)
+        slack = min((path[1] for path in group), default=None)
+        worst[label] = slack
+        for path in sorted(group, key=lambda path: path[1])[:3]:
+            print(f"      {label:6} {path[1]:8.1f} ps  {path[2]} -> {path[3]}")
+        checker.item(f"paths {label} macros", group and not short,
+                     f"{len(group)} endpoints, worst {slack if slack is None else f'{slack:.1f}'} ps, "
+                     f"{len(short)} under {margin:.0f} ps")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--signoff", help="sign-off's output folder of the final layout")
+    parser.add_argument("--placed", help="placed DEF, timed with wires estimated from placement and ideal clocks")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--corner", default="SS")
+    parser.add_argument("--masters", default="fakeram*")
+    parser.add_argument("--margin", type=float, default=50.0, help="ps")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    checker = Checker("check-macro-paths")
+    if bool(args.signoff) == bool(args.placed):
+        parser.error("give exactly one of --signoff and --placed")
+    need(args.sdc)
+    os.makedirs(args.build, exist_ok=True)
+
+    if args.placed:
+        need(args.placed)
+        paths, macros = run_timer(checker, args, {"MACRO_SOURCE": "placed", "MACRO_DEF": os.path.abspath(args.placed),
+                                                  "PLATFORM_DIR": os.environ.get("PLATFORM_DIR", "")}, "placed")
+        worst = judge(checker, paths, macros, args.margin, "placement estimate, ideal clocks")
+    else:
+        folder = os.path.join(args.signoff, "timing", args.mode, args.corner)
+        facts = os.path.join(folder, "sta.tsv")
+        need(facts)
+        checker.progress(f"reading {facts}")
+        macro_pins, slacks = read_facts(facts)
+        macro_names = {instance_of(pin) for pin in macro_pins}
+        into = [("to", slack, start, end) for slack, start, end in slacks if end in macro_pins]
+        out = [("from", slack, start, end) for slack, start, end in slacks if instance_of(start) in macro_names]
+        # Sign-off keeps one path an endpoint, so a slow endpoint reached from elsewhere may hide a macro path.
+        hidden = [(slack, start, end) for slack, start, end in slacks
+                  if slack < args.margin and end not in macro_pins and instance_of(start) not in macro_names]
+        checker.progress(f"{len(macro_names)} macros, {len(slacks)} setup endpoints, {len(into)} into macros, "
+                         f"{len(out)} whose worst path starts at a macro, {len(hidden)} others under "
+                         f"{args.margin:.0f} ps")
+        if slacks and not hidden:
+            worst = judge(checker, into + out, len(macro_names), args.margin, "sign-off's timing")
+        else:
+            reason = ("it holds no setup slacks" if not slacks else
+                      f"{len(hidden)} endpoints under {args.margin:.0f} ps have their worst path from elsewhere")
+            checker.progress(f"sign-off's timing does not settle the macro paths, since {reason}; timing them "
+                             f"again on sign-off's database and SPEF")
+            paths, macros = run_timer(checker, args, signoff_settings(folder), "signoff")
+            worst = judge(checker, paths, macros, args.margin, "OpenROAD on sign-off's database and SPEF")
+            mismatched = [(slack, end) for slack, _, end in slacks if end in macro_pins
+                          and not any(abs(path[1] - slack) < 1.0 for path in paths if path[3] == end)]
+            checker.item("agreement", not mismatched,
+                         f"{len(into) - len(mismatched)} of {len(into)} macro input endpoints within 1 ps of "
+                         f"sign-off's slack" + (f"; first apart: {mismatched[0][1]}" if mismatched else ""))
+
+    figure = ", ".join(f"{label} {'-' if slack is None else f'{slack:.1f} ps'}" for label, slack in worst.items())
+    checker.finish(f"worst setup slack {figure} in {args.mode} at {args.corner} (margin {args.margin:.0f} ps)")
+
+
+if __name__ == "__main__":
+    guarded("check-macro-paths", main)

@@ -1,0 +1,71 @@
+# Own sign-off checks
+
+include tools/sim.mk
+
+# Keep the including makefile's default goal, since this file is read before its first target
+checks_default_goal := $(.DEFAULT_GOAL)
+
+# Final layout by default; CHECK_STAGE=place runs the checks on the placed design
+CHECK_STAGE ?= final
+CHECK_DEF ?= build/ctu/$(CHECK_STAGE)/ctu.def
+CHECK_NETLIST ?= build/ctu/$(CHECK_STAGE)/ctu.v
+CHECK_CHAINS ?= build/ctu/stitch/chains.tsv
+SIGNOFF_OUT ?= build/signoff/ctu
+CHECKS_BUILD := build/checks
+
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+MACRO_MASTERS := fakeram_256x128 fakeram7_256x32
+MACRO_SDC := constraints/ctu_func.sdc
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Sign-off times only a routed layout, so the placed design is timed from its placement
+MACRO_TIMING = $(if $(filter place,$(CHECK_STAGE)),--placed $(CHECK_DEF),--signoff $(SIGNOFF_OUT))
+M7_STAGE = $(if $(filter place,$(CHECK_STAGE)),--unrouted)
+
+SIGNOFF_CHECKS += check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan
+
+.PHONY: check-scan check-xprop check-macro-paths check-vt check-m7 check-scripts-fail
+
+# Commands of each check, less the inputs that a test case gives
+
+SCAN_CHECK = python3 scripts/check_scan.py --platform $(PLATFORM_DIR) --macro-models $(MACRO_MODELS) \
+    --simulator '$(SIM_RUN)' --chain-limit $(SCAN_CHAIN_LIMIT)
+XPROP_CHECK = python3 scripts/check_xprop.py --platform $(PLATFORM_DIR) --macro-models $(MACRO_MODELS) \
+    --simulator '$(SIM_RUN)'
+MACRO_PATHS_CHECK = python3 scripts/check_macro_paths.py --sdc $(MACRO_SDC)
+VT_CHECK = python3 scripts/check_vt.py --macros $(MACRO_MASTERS)
+M7_CHECK = python3 scripts/check_m7.py --lef $(TECH_LEF)
+
+check-scan:
+	@$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --chain-count $(SCAN_CHAINS) \
+	    --build $(CHECKS_BUILD)/scan
+
+check-xprop:
+	@$(XPROP_CHECK) --design design.json --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/xprop
+
+check-macro-paths:
+	@$(MACRO_PATHS_CHECK) $(MACRO_TIMING) --build $(CHECKS_BUILD)/macro_paths
+
+check-vt:
+	@$(VT_CHECK) --netlist $(CHECK_NETLIST)
+
+check-m7:
+	@$(M7_CHECK) --def $(CHECK_DEF) $(M7_STAGE)
+
+# Each check on its bad inputs in tests/cases, where it must fail
+
+CASE_CHECKS := scan xprop macro-paths vt m7
+CASE_COMMAND_scan = $(SCAN_CHECK)
+CASE_COMMAND_xprop = $(XPROP_CHECK)
+CASE_COMMAND_macro-paths = $(MACRO_PATHS_CHECK)
+CASE_COMMAND_vt = $(VT_CHECK)
+CASE_COMMAND_m7 = $(M7_CHECK)
+
+check-scripts-fail:
+	@missed=""; \
+	$(foreach check,$(CASE_CHECKS),python3 scripts/check_cases.py tests/cases/$(check) \
+	    $(CHECKS_BUILD)/cases/$(check) -- $(CASE_COMMAND_$(check)) || missed="$$missed $(check)"; ) \
+	if [ -n "$$missed" ]; then echo "FAIL check-scripts-fail: not failed as they should:$$missed"; exit 1; fi; \
+	echo "PASS check-scripts-fail: every check failed on each of its bad inputs"
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,46 @@
+# Setup paths into and out of the macros
+
+set root $::env(PROJECT_ROOT)
+
+# Read the design as placed, or as sign-off timed it
+if {$::env(MACRO_SOURCE) eq "placed"} {
+    source [file join $root flow setup.tcl]
+    read_def $::env(MACRO_DEF)
+} else {
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(MACRO_ODB)
+    set ::clock_tree_built 1
+}
+
+# Constrain from the project root, as sign-off does
+cd $root
+read_sdc $::env(MACRO_SDC)
+
+# Wires estimated from placement with ideal clocks, or extracted with the tree
+if {$::env(MACRO_SOURCE) eq "placed"} {
+    source [file join $root flow rc.tcl]
+    estimate_parasitics -placement
+} else {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(MACRO_SPEF)] 1]
+    read_spef $::env(MACRO_SPEF)
+    sta::set_path_divider /
+    set_propagated_clock [all_clocks]
+}
+sta::set_analysis_type_cmd on_chip_variation
+
+# Write the worst path to every endpoint from a macro, and into every macro pin
+set macros [get_cells -filter "ref_name =~ $::env(MACRO_MASTERS)" *]
+set out [open $::env(MACRO_OUT) w]
+puts $out "macros\t[llength $macros]"
+foreach side {from to} {
+    foreach end [sta::find_timing_paths -path_delay max -$side $macros -group_path_count 10000000 \
+                     -endpoint_path_count 1] {
+        set start [sta::get_full_name [get_property $end startpoint]]
+        puts $out [join [list $side [format %.6f [expr {[$end slack] * 1e12}]] $start \
+                             [sta::get_full_name [$end pin]]] \t]
+    }
+}
+puts $out "end"
+close $out
