@@ -34,6 +34,7 @@ OP_MARK = 0x0B
 OP_CHECK_SINCE = 0x0C
 OP_FIG_MBIST = 0x0D
 OP_REPORT = 0x0E
+OP_TEST_MODE = 0x0F
 OP_END = 0xFF
 
 # SEND flags
@@ -76,6 +77,7 @@ class Scenario:
         self.next_tag = 0
         self.cycles = 0
         self.reset_cycles = reset_cycles
+        self.plusargs = None
 
     # program entries
 
@@ -206,6 +208,9 @@ class Scenario:
     def report(self):
         self.op(OP_REPORT)
 
+    def test_mode(self, on):
+        self.op(OP_TEST_MODE, 1 if on else 0)
+
     # output files
 
     def files(self, directory):
@@ -233,6 +238,8 @@ class Scenario:
             with open(path, "w") as out:
                 out.write(header)
                 out.write(f"// {self.name}: {len(entries)} entries\n")
+                if self.plusargs:
+                    out.write(f"// run with {self.plusargs}\n")
                 for entry in entries:
                     out.write(f"{entry:040x}\n")
         return len(program), len(self.model.updates), len(responses), self.cycles
@@ -367,6 +374,27 @@ def mbist_fault():
     return scenario
 
 
+# MBIST_FAIL bits and the path suffixes that fault those macros alone
+SINGLE_FAULTS = {
+    7: "u_inv_store.g_bank[7].u_collar.g_wide.u_sram.u_macro",
+    15: "u_delta_store.g_bank[2].u_collar.g_wide.u_sram.u_macro",
+}
+
+
+def mbist_fault_one():
+    scenario = Scenario("mbist_fault_one", 113)
+    scenario.plusargs = "+test=mbist_fault_one +ram_fault=" + ",".join(SINGLE_FAULTS.values())
+    scenario.model.mbist_fault_mask = sum(1 << bit for bit in SINGLE_FAULTS)
+    scenario.read(model.REG_MBIST_FAIL)
+    scenario.write(model.REG_CONTROL, 0x1)
+    scenario.mark(0)
+    scenario.poll_mbist()
+    scenario.fig_mbist(0)
+    scenario.read(model.REG_MBIST_FAIL)
+    scenario.read(model.REG_STATUS)
+    return scenario
+
+
 def mbist_fault_all():
     scenario = Scenario("mbist_fault_all", 112)
     scenario.model.mbist_fault_mask = (1 << 19) - 1
@@ -489,6 +517,24 @@ def reset():
     for s in range(4, 8):
         scenario.anchor(s)
         scenario.delta(s)
+    scenario.sync()
+    scenario.counters()
+
+    # reset in test mode, which bypasses the synchronizer, with a response held at the port
+    scenario.test_mode(True)
+    scenario.wait(4)
+    scenario.out_hold(40)
+    scenario.read(model.REG_ID)
+    scenario.reset(4, PHASE_MID, background=True, delay=10)
+    scenario.wait(24)
+    scenario.read(model.REG_ID)
+    scenario.read(model.REG_SYMBOLS)
+    scenario.sync(responses_only=True)
+    scenario.wait(10)
+    scenario.test_mode(False)
+    scenario.wait(4)
+    scenario.anchor(9)
+    scenario.delta(9)
     scenario.sync()
     scenario.counters()
     return scenario
@@ -698,6 +744,7 @@ SCENARIOS = {
     "mbist": mbist,
     "mbist_fault": mbist_fault,
     "mbist_fault_all": mbist_fault_all,
+    "mbist_fault_one": mbist_fault_one,
     "reset": reset,
     "reset_random": reset_random,
     "strobes": strobes,

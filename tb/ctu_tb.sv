@@ -30,6 +30,7 @@ module ctu_tb;
   localparam logic [7:0] OP_CHECK_SINCE = 8'h0C;
   localparam logic [7:0] OP_FIG_MBIST = 8'h0D;
   localparam logic [7:0] OP_REPORT = 8'h0E;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0F;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int WORD_VALID = 0;
@@ -193,12 +194,14 @@ module ctu_tb;
     end
   end
 
+  // In test mode the resets follow rst_n without the synchronizer, so the ports fall at the first
+  // edge, and the time to rise is not specified.
   always @(negedge clk) begin
-    if (rst_n === 1'b0 && fall_edges >= 3) begin
+    if (rst_n === 1'b0 && fall_edges >= (test_mode ? 1 : 3)) begin
       if (in_ready !== 1'b0) fail($sformatf("in_ready=%b after edge %0d of reset", in_ready, fall_edges));
       if (out_valid !== 1'b0) fail($sformatf("out_valid=%b after edge %0d of reset", out_valid, fall_edges));
     end
-    if (rst_n === 1'b1 && rise_edges <= 3 && in_ready !== 1'b0)
+    if (rst_n === 1'b1 && !test_mode && rise_edges <= 3 && in_ready !== 1'b0)
       fail($sformatf("in_ready=%b after edge %0d since reset", in_ready, rise_edges));
   end
 
@@ -652,6 +655,10 @@ module ctu_tb;
           if (target > MBIST_LIMIT) fail($sformatf("MBIST took %0d cycles", target));
         end
         OP_REPORT: report();
+        OP_TEST_MODE: begin
+          test_mode = flags[0];
+          $display("%s: test_mode=%b at cycle %0d", test_name, test_mode, cycle);
+        end
         OP_END: break;
         default: fail($sformatf("unknown operation %h at %0d", code, step));
       endcase

@@ -12,19 +12,34 @@ module fakeram7_256x32 (
   logic [31:0] stuck;
   string path;
   string target;
+  string entry;
+  int first;
   int index;
+  bit named;
 
-  // stick one data bit at 1 where +ram_fault names this module, or a suffix of this instance's path
+  // stick one data bit at 1 where an entry of +ram_fault names this module, or a suffix of this
+  // instance's path; entries are separated by commas
   initial begin
     stuck = '0;
     index = 0;
+    named = 1'b0;
     path = $sformatf("%m");
-    if ($value$plusargs("ram_fault=%s", target) && target.len() > 0 && target.len() <= path.len()) begin
-      if (target == "fakeram7_256x32" || path.substr(path.len() - target.len(), path.len() - 1) == target) begin
-        void'($value$plusargs("ram_fault_bit=%d", index));
-        stuck[index % 32] = 1'b1;
-        $display("%m: data bit %0d stuck at 1", index % 32);
+    if ($value$plusargs("ram_fault=%s", target)) begin
+      first = 0;
+      for (int i = 0; i <= target.len(); i++) begin
+        if (i == target.len() || target[i] == 8'h2C) begin
+          entry = target.substr(first, i - 1);
+          first = i + 1;
+          if (entry.len() > 0 && entry.len() <= path.len()
+              && (entry == "fakeram7_256x32" || path.substr(path.len() - entry.len(), path.len() - 1) == entry))
+            named = 1'b1;
+        end
       end
+    end
+    if (named) begin
+      void'($value$plusargs("ram_fault_bit=%d", index));
+      stuck[index % 32] = 1'b1;
+      $display("%m: data bit %0d stuck at 1", index % 32);
     end
   end
 
