@@ -7,6 +7,9 @@ PNR := laypnr -threads $(THREADS) -no_splash -exit
 EQUIV := eqcheck
 VIEWER := openroad -no_splash -exit
 
+# steps of the layout scripts that use the place-and-route tool's own commands
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # synthesis script, driven by the SYNTH_* variables of the caller
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 

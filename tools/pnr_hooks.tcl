@@ -1,0 +1,25 @@
+# Place-and-route hooks: steps that use the tool's own commands or options
+
+# Repair slew and capacitance, on the nets of ports under case analysis too
+proc repair_design_all_ports {slew_margin} {
+    repair_design -case_ports -slew_margin $slew_margin
+}
+
+# Build clock trees with limits on the slew at the sinks and on the skew
+proc build_clock_tree {slew skew args} {
+    clock_tree_synthesis {*}$args -max_slew $slew -max_skew $skew
+}
+
+# Extract the routed wires, every net priced exactly, for the timer alone
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing -exact
+}
+
+# Repair setup, hold, slew and capacitance on extracted wires; each round
+# routes the changed nets and extracts again, and a round that loses is
+# taken back
+proc repair_routed {setup_margin hold_margin slew_margin drc_report} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -design_args [list -case_ports -slew_margin $slew_margin] \
+        -route_args [list -output_drc $drc_report]
+}
