@@ -1,6 +1,12 @@
 # Coastline-CTU implementation flow
 
 include tools/tools.mk
+
+# Checks of the project's own that make signoff runs after the sign-off tool;
+# the makefiles included below add their targets
+SIGNOFF_CHECKS :=
+SIGNOFF_OUT := build/signoff/ctu
+include formal/formal.mk
 include scripts/checks.mk
 
 export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -17,11 +23,18 @@ SETUP := flow/setup.tcl flow/rc.tcl flow/layers.tcl
 
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 PLACE_DENSITY := 0.6
+ROUTABILITY_TARGET := 0.9
 SCAN_CHAINS := 32
 SCAN_CHAIN_LIMIT := 500
 
-.PHONY: all synth floorplan grid scan global_place stitch place picture timing \
-        check-floorplan equivalence early lanes clean
+# Modes, each with its own SDC, timed together at the slow and fast corners
+# from the clock tree on
+MODES := func scan_shift mbist
+MODE_SDCS := $(foreach mode,$(MODES),$(mode) constraints/ctu_$(mode).sdc)
+CORNER_SETUP := flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/layers.tcl
+
+.PHONY: all synth floorplan grid scan global_place stitch stage_check stage-checks place picture timing \
+        cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean
 
 all: place picture timing
 
@@ -96,7 +109,7 @@ global_place: scan
 	    --inputs $(BUILD)/scan/ctu.odb $(SETUP) $(SDC_FILES) flow/global_place.tcl \
 	    --outputs $(BUILD)/global_place/ctu.odb $(BUILD)/global_place/ctu.def \
 	    -- "env INPUT_DB=$(BUILD)/scan/ctu.odb STAGE_DIR=$(BUILD)/global_place SDC=$(SDC) \
-	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) \
+	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET) \
 	        $(PNR) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1"
 
 # Scan chains by place
@@ -110,15 +123,171 @@ stitch: global_place
 	        CHAIN_REPORT=$(BUILD)/stitch/chains.tsv \
 	        $(PNR) flow/scan_stitch.tcl > $(BUILD)/stitch/stitch.log 2>&1"
 
+# Constraints of every mode, macros and supplies after global placement
+
+stage_check: stitch
+	@$(STAGE) $(BUILD)/stitch/check \
+	    --inputs $(BUILD)/stitch/ctu.odb flow/setup.tcl $(SDC_FILES) flow/check_stage.tcl \
+	    --outputs $(BUILD)/stitch/check.rpt \
+	    -- "env INPUT_DB=$(BUILD)/stitch/ctu.odb MODE_SDCS='$(MODE_SDCS)' CHECK_REPORT=$(BUILD)/stitch/check.rpt \
+	        $(PNR) flow/check_stage.tcl > $(BUILD)/stitch/check.log 2>&1"
+
+# The stage check on the good database, then on each bad case, all of which
+# it must fail
+
+stage-checks: stage_check
+	@python3 flow/stage_cases.py tests/cases/stage/*.json \
+	    --def $(BUILD)/stitch/ctu.def --db $(BUILD)/stitch/ctu.odb --modes "$(MODE_SDCS)" \
+	    --folder $(BUILD)/stage_cases --command "$(PNR) flow/check_stage.tcl"
+
 # Port buffers, repair and detailed placement
 
-place: stitch
+place: stage_check
 	@$(STAGE) $(BUILD)/place/place \
 	    --inputs $(BUILD)/stitch/ctu.odb $(SETUP) $(SDC_FILES) flow/detail_place.tcl \
 	    --outputs $(BUILD)/place/ctu.odb $(BUILD)/place/ctu.def $(BUILD)/place/ctu.v \
 	    -- "env INPUT_DB=$(BUILD)/stitch/ctu.odb STAGE_DIR=$(BUILD)/place SDC=$(SDC) \
-	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) \
+	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET) \
 	        $(PNR) flow/detail_place.tcl > $(BUILD)/place/place.log 2>&1"
+
+# Clock tree with the macros on a tree of their own, then repair in every
+# mode at both corners
+
+CLOCK_SLEW := 50
+CLOCK_SKEW := 40
+MACRO_CLOCK_LEAD := 100
+MACRO_CLOCK_SKEW := 20
+CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
+SELECT_REGISTERS := u_mbist*sel*
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
+SLEW_MARGIN := 10
+REPAIR_ENV = DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' \
+    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN)
+
+cts: place
+	@$(STAGE) $(BUILD)/cts/cts \
+	    --inputs $(BUILD)/place/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/fanout.tcl flow/cts.tcl $(PNR_HOOKS) \
+	    --outputs $(BUILD)/cts/ctu.odb $(BUILD)/cts/ctu.def \
+	    -- "env INPUT_DB=$(BUILD)/place/ctu.odb STAGE_DIR=$(BUILD)/cts $(REPAIR_ENV) \
+	        CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+	        MACRO_CLOCK_SKEW=$(MACRO_CLOCK_SKEW) CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) \
+	        SELECT_REGISTERS='$(SELECT_REGISTERS)' \
+	        $(PNR) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1"
+
+# Global routing on M2 to M7, which must end with no overflow, then repair
+# on the routes
+
+global_route: cts
+	@$(STAGE) $(BUILD)/global_route/global_route \
+	    --inputs $(BUILD)/cts/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/global_route.tcl $(PNR_HOOKS) \
+	    --outputs $(BUILD)/global_route/ctu.odb $(BUILD)/global_route/route.guide \
+	    -- "env INPUT_DB=$(BUILD)/cts/ctu.odb STAGE_DIR=$(BUILD)/global_route $(REPAIR_ENV) \
+	        $(PNR) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1"
+
+# Detailed routing and fill
+
+FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+route: global_route
+	@$(STAGE) $(BUILD)/route/route \
+	    --inputs $(BUILD)/global_route/ctu.odb $(BUILD)/global_route/route.guide $(CORNER_SETUP) $(SDC_FILES) \
+	        flow/route.tcl \
+	    --outputs $(BUILD)/route/ctu.odb $(BUILD)/route/ctu.def \
+	    -- "env INPUT_DB=$(BUILD)/global_route/ctu.odb GUIDES=$(BUILD)/global_route/route.guide \
+	        STAGE_DIR=$(BUILD)/route DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' \
+	        FILL_CELLS='$(FILL_CELLS)' \
+	        $(PNR) flow/route.tcl > $(BUILD)/route/route.log 2>&1"
+
+# Repair on extracted wires of the routed layout: setup, hold, slew and
+# capacitance
+
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 10
+
+eco: route
+	@$(STAGE) $(BUILD)/eco/eco \
+	    --inputs $(BUILD)/route/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/eco.tcl $(PNR_HOOKS) \
+	    --outputs $(BUILD)/eco/ctu.odb $(BUILD)/eco/ctu.def \
+	    -- "env INPUT_DB=$(BUILD)/route/ctu.odb STAGE_DIR=$(BUILD)/eco \
+	        DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' FILL_CELLS='$(FILL_CELLS)' \
+	        ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
+	        $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1"
+
+# Final database, the GDS merged from it, the reservation check and the
+# picture
+
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FINAL := $(BUILD)/final
+
+final: eco
+	@$(STAGE) $(FINAL)/final \
+	    --inputs $(BUILD)/eco/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/final.tcl $(PNR_HOOKS) \
+	    --outputs $(FINAL)/ctu.odb $(FINAL)/ctu.def $(FINAL)/ctu.v $(FINAL)/timing.rpt \
+	    -- "env INPUT_DB=$(BUILD)/eco/ctu.odb STAGE_DIR=$(FINAL) MODE_SDCS='$(MODE_SDCS)' \
+	        TIMING_REPORT=$(FINAL)/timing.rpt \
+	        $(PNR) flow/final.tcl > $(FINAL)/final.log 2>&1"
+
+gds: final
+	@$(STAGE) $(FINAL)/gds \
+	    --inputs $(FINAL)/ctu.def flow/gds.py flow/check_reservation.py \
+	    --outputs $(FINAL)/ctu.gds $(FINAL)/reservation.rpt \
+	    -- "python3 flow/gds.py $(FINAL)/ctu.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	            --lef $(PLATFORM_LEFS) --gds $(PLATFORM_GDS) --out $(FINAL)/ctu.gds > $(FINAL)/gds.log 2>&1 \
+	        && python3 flow/check_reservation.py $(FINAL)/ctu.gds --report $(FINAL)/reservation.rpt \
+	            >> $(FINAL)/gds.log 2>&1"
+
+final_picture: final
+	@$(STAGE) $(FINAL)/picture \
+	    --inputs $(FINAL)/ctu.def flow/picture.tcl \
+	    --outputs $(FINAL)/ctu_final.png \
+	    -- "env DEF=$(FINAL)/ctu.def IMAGE=$(FINAL)/ctu_final.png \
+	        $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1"
+
+# Hand-off views: GDS, abstract, netlist, parasitics and constraints, then
+# the timing view of each corner in a session of its own
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ctu_$(mode).sdc)
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) $(HANDOFF)/views \
+	    --inputs $(FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
+	    --outputs $(HANDOFF)/ctu.lef $(HANDOFF)/ctu.v $(HANDOFF)/ctu_slow.spef $(HANDOFF)/ctu_fast.spef \
+	        $(HANDOFF_SDCS) \
+	    -- "env INPUT_DB=$(FINAL)/ctu.odb HANDOFF_DIR=$(HANDOFF) MODE_SDCS='$(MODE_SDCS)' \
+	        $(PNR) flow/handoff.tcl > $(HANDOFF)/views.log 2>&1"
+	@for corner in slow fast; do \
+	    $(STAGE) $(HANDOFF)/liberty_$$corner \
+	        --inputs $(FINAL)/ctu.odb $(HANDOFF)/ctu_$$corner.spef $(HANDOFF)/ctu_func.sdc \
+	            flow/corners.tcl flow/handoff_lib.tcl \
+	        --outputs $(HANDOFF)/ctu_$$corner.lib \
+	        -- "env INPUT_DB=$(FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
+	            SDC=$(HANDOFF)/ctu_func.sdc VIEW_SDC=$(HANDOFF)/liberty_$$corner.sdc \
+	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib \
+	            $(PNR) flow/handoff_lib.tcl > $(HANDOFF)/liberty_$$corner.log 2>&1" || exit 1; \
+	done
+	@$(STAGE) $(HANDOFF)/gds --inputs $(FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
+	    -- "cp $(FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
+
+# Sign-off of the layout built from scratch, then the project's own checks;
+# every one runs, and any that fails fails the target
+
+signoff: gds final_picture
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "sign-off: signoff run signoff/ctu.toml, log in $(SIGNOFF_OUT).log"
+	@status=0; \
+	signoff run signoff/ctu.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E "^(FAIL|SIGNOFF)" $(SIGNOFF_OUT).log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "sign-off: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "sign-off: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 picture: place
 	@$(STAGE) $(BUILD)/place/picture \

@@ -26,7 +26,8 @@ source [file join [file dirname [info script]] layers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Take the scan nets and port buffers into the placement
-global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -routability_target_rc_metric $::env(ROUTABILITY_TARGET)
 
 estimate_parasitics -placement
 repair_design

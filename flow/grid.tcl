@@ -42,7 +42,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Keep the stacks from M5 to M8 to six rows of cuts. Across the full width of
+# an M8 strap their pads on M6 stood 1.6 um tall, over the deck's 0.64 um for
+# M6, and the extra row of V7 lacked its enclosure on M7.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros join through the M5 straps over their M4 supply pins

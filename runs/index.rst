@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is a run of the flow that decided something; its record is named in
-the first column. Slacks are at SS in ``func`` after detailed placement, with
-ideal clocks. Overflow is that of the last global placement. No run was
-routed, so none has a DRC count. A dash marks a figure that the run did not
-keep.
+the first column. Up to ``ctu_place``, slacks are at SS in ``func`` after
+detailed placement, with ideal clocks, and overflow is that of the last
+global placement. From the clock tree on, WNS and TNS are the worst over
+every mode at SS, hold the worst at FF, overflow the tracks over the global
+router's adjusted capacity (none short of tracks), and the DRC count that of
+sign-off's deck, or of the router where sign-off did not run it. A dash marks
+a figure that the run did not keep.
 
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 run                         stage reached    WNS         TNS         hold       overflow  DRC count   area (um2)
@@ -18,6 +21,13 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_reset_mux``           place            36.8 ps     0           29.8 ps    0.099     not routed  37,308
 ``ctu_place``               early sign-off   39.8 ps     0           33.2 ps    0.099     not routed  37,303
 ``synthesis``               synthesis        --          --          --         --        not routed  --
+``ctu_stage_check``         stage check      --          --          --         --        not routed  --
+``ctu_cts``                 cts              52.3 ps     0           14.9 ps    --        not routed  37,691
+``ctu_route`` (first)       global route     22.1 ps     0           15.0 ps    582       --          37,876
+``ctu_route`` (last)        route            34.5 ps     0           15.0 ps    5         0           37,741
+``ctu_signoff`` (timing)    sign-off timing  52.8 ps     0           10.3 ps    100       0           37,652
+``ctu_signoff`` (first)     sign-off         85.0 ps     0           11.5 ps    32        2 rules     37,782
+``ctu_signoff`` (last)      sign-off, PASS   51.4 ps     0           11.4 ps    5         0           37,741
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
