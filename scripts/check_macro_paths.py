@@ -124,6 +124,20 @@ def judge(checker, paths, macros, margin, source):
     return worst
 
 
+def judge_short(checker, into, out, margin):
+    """Items from sign-off's own paths, where one of them is already under the margin."""
+    worst = {}
+    for label, group in (("into", into), ("out of", out)):
+        short = [path for path in group if path[1] < margin]
+        slack = min((path[1] for path in group), default=None)
+        worst[label] = slack
+        for path in sorted(short, key=lambda path: path[1])[:3]:
+            print(f"      {label:6} {path[1]:8.1f} ps  {path[2]} -> {path[3]}")
+        checker.item(f"paths {label} macros", not short,
+                     f"{len(short)} of sign-off's paths under {margin:.0f} ps")
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", help="sign-off's output folder of the final layout")
@@ -163,13 +177,14 @@ def main():
         checker.progress(f"{len(macro_names)} macros, {len(slacks)} setup endpoints, {len(into)} into macros, "
                          f"{len(out)} whose worst path starts at a macro, {len(hidden)} others under "
                          f"{args.margin:.0f} ps")
-        if slacks and not hidden:
-            worst = judge(checker, into + out, len(macro_names), args.margin, "sign-off's timing")
+        # Judge a short macro path in sign-off's own paths at once
+        if any(path[1] < args.margin for path in into + out):
+            checker.progress("sign-off's own paths already hold a macro path under the margin")
+            worst = judge_short(checker, into, out, args.margin)
         else:
-            reason = ("it holds no setup slacks" if not slacks else
-                      f"{len(hidden)} endpoints under {args.margin:.0f} ps have their worst path from elsewhere")
-            checker.progress(f"sign-off's timing does not settle the macro paths, since {reason}; timing them "
-                             f"again on sign-off's database and SPEF")
+            # Time every macro path again, since an endpoint's worst path often starts elsewhere
+            checker.progress("sign-off keeps one path an endpoint, so the macro paths are timed again on "
+                             "sign-off's database and SPEF")
             paths, macros = run_timer(checker, args, signoff_settings(folder), "signoff")
             worst = judge(checker, paths, macros, args.margin, "OpenROAD on sign-off's database and SPEF")
             mismatched = [(slack, end) for slack, _, end in slacks if end in macro_pins
