@@ -4,7 +4,7 @@ include tools/tools.mk
 
 # Checks of the project's own that make signoff runs after the sign-off tool;
 # the makefiles included below add their targets
-SIGNOFF_CHECKS :=
+SIGNOFF_CHECKS := formal formal-broken stage-checks check-scripts-fail
 SIGNOFF_OUT := build/signoff/ctu
 include formal/formal.mk
 include scripts/checks.mk
@@ -34,7 +34,7 @@ MODE_SDCS := $(foreach mode,$(MODES),$(mode) constraints/ctu_$(mode).sdc)
 CORNER_SETUP := flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/layers.tcl
 
 .PHONY: all synth floorplan grid scan global_place stitch stage_check stage-checks place picture timing \
-        cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean
+        cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean ci
 
 all: place picture timing
 
@@ -333,3 +333,8 @@ early: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Landing checks, as .ci/run calls them
+
+ci:
+	@bash scripts/ci_steps.sh

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step, keep its log, count it
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Require a sign-off verdict that leaves nothing failed
+signoff_step() {
+    local log="$1"
+    shift
+    signoff "$@" | tee "$log.verdict"
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.verdict"
+}
+
+step function signoff_step build/ci/function signoff run signoff/ctu.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step place make place
+step stage-checks make stage-checks
+step equivalence make equivalence
+step early make early
+step floorplan make check-floorplan
+step check-cases make check-scripts-fail
+step formal make formal formal-broken
+
+echo
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
