@@ -6,8 +6,8 @@ design work began, by reading and hand calculation. Each finding below had a
 failing case worked through the plan, and the plan was corrected. A second
 reading of the corrected plan found four more cases (R15 to R18), which were
 settled in the specification before the RTL was written. The last column
-names the test or run that shows the fix; a run that has not been made yet is
-marked as planned.
+names the test or run that shows the fix. Sign-off figures come from the
+run ``ctu_signoff`` in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,8 @@ marked as planned.
      - serious
      - ``scan_shift`` holds only ``test_mode`` and times ``scan_en`` as an
        input at 40% of 10 ns.
-     - sign-off timing and sdc checks in ``scan_shift`` (planned)
+     - sign-off timing, sdc and constrained checks in ``scan_shift``
+       (run ``ctu_signoff``: setup +4.61 ns, hold +12 ps)
    * - R3
      - ``rst_n`` falls 300 ps before an edge with a transfer on the input;
        ``in_ready`` stays high through it and the resetting ingress drops a
@@ -55,7 +56,8 @@ marked as planned.
      - serious
      - Only ``func`` holds the select; ``mbist`` times it at 1.0 GHz, and
        the controller keeps the macros idle two cycles around a switch.
-     - sign-off timing in ``mbist`` (planned)
+     - sign-off timing in ``mbist`` (run ``ctu_signoff``). It first missed
+       setup by 628 ps at the select, which then got a buffer tree.
    * - R6
      - A registered ``out_ready`` either loses a word or halves the rate.
      - serious
@@ -87,20 +89,22 @@ marked as planned.
        swap.
      - minor
      - The core is sized from the cell area after the scan swap, with taps.
-     - floorplan check script
+     - ``check-floorplan``, which measures utilization against 52%
    * - R11
      - South macros placed R0 and MY put their read pins at the die edge,
        about 200 ps of wire from the band.
      - minor
      - South macros are placed MX and R180, and the read budget carries
        200 ps of wire.
-     - placed timing of the macro read paths
+     - ``check-macro-paths`` on the routed block: 147.4 ps into and
+       325.5 ps out of the macros in ``func`` at SS
    * - R12
      - A 50 ps macro clock lead at SS is about 27 ps at FF, less than half
        the derated macro hold.
      - minor
      - A lead of about 100 ps at SS, and room for up to 4,000 hold buffers.
-     - hold at FF into every macro input (planned)
+     - sign-off hold at FF (run ``ctu_signoff``: +11.4 ps); the macro clock
+       pins lead by 106.5 ps at SS and 64.6 ps at FF (run ``ctu_cts``)
    * - R13
      - Deltas for sub-bands 0 and 13 use bank 0 back to back, and an anchor
        for sub-band 91 wraps onto sub-band 0.
@@ -129,7 +133,7 @@ marked as planned.
      - serious
      - Both edges of ``rst_n`` are synchronized, so every port changes on a
        clock edge. The port flops clear first and the logic one cycle later.
-     - bench run ``test=reset``; sign-off crossings (planned)
+     - bench run ``test=reset``; sign-off crossings (run ``ctu_signoff``)
    * - R17
      - MBIST overwrites every inverse but leaves the anchored bits set, so
        the next delta streams an inverse made of test patterns.

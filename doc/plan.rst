@@ -459,3 +459,12 @@ straps, and M8 and M9 straps with the supply pins on M9. Macros join the grid
 through M5 over their M4 supply pins. For static IR drop each 256x128 macro
 counts 5 mW and the 256x32 1.5 mW while accessed, and the drop is at most 3%
 on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``15833d1``, with ``LANES`` = 4. The outline
+was fixed from 52% utilization of that netlist after the scan swap, with its
+taps: the die is 308.934 x 232.200 um and the core 306.774 x 230.040 um.
+Later changes of the RTL need a reason from a report, a review or a failing
+test, and change no port.
