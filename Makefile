@@ -9,7 +9,8 @@ SIGNOFF_OUT := build/signoff/ctu
 include formal/formal.mk
 include scripts/checks.mk
 
-export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 export QT_QPA_PLATFORM := offscreen
 
 BUILD := build/ctu

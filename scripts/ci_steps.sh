@@ -34,7 +34,7 @@ signoff_step() {
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.verdict"
 }
 
-step function signoff_step build/ci/function signoff run signoff/ctu.toml \
+step function signoff_step build/ci/function run signoff/ctu.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step place make place
 step stage-checks make stage-checks
