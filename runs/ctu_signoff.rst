@@ -112,3 +112,24 @@ into a read register most likely starts at another register, and 19 macros
 look untimed. Sign-off's ``slack`` check covers every endpoint, the read
 registers among them, and passed. The miss is left to that check and stays
 a failure of the target until it is settled.
+
+From a clean checkout
+---------------------
+
+``make signoff`` was then run in a fresh clone of commit ``57df6f1``, with an
+empty build folder. It rebuilt every stage from the RTL to the GDS and gave
+the same layout and figures as the last run above, with the sign-off
+command's verdict and every check of the project's own passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS ctu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS check-scripts-fail: every check failed on each of its bad inputs
+   PASS check-scan: 32 chains, 12327 flops, longest 386 (limit 500)
+   PASS check-xprop: cycles with an unknown control output after reset: RTL 0, netlist 0
+   PASS check-macro-paths: worst setup slack into 147.4 ps, out of 325.5 ps in func at SS (margin 50 ps)
+   PASS check-vt: SLVT 12.74% of 67045 logic cells (limit 25%)
+   PASS check-m7: 0 shapes on the reserved M7 tracks, 0 signal shapes above M7, 72720 routed nets
+
+The lock check was not applicable there only because the clone had no
+locked limits beside it to compare; in the working checkout it passed.

@@ -28,6 +28,7 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_signoff`` (timing)    sign-off timing  52.8 ps     0           10.3 ps    100       0           37,652
 ``ctu_signoff`` (first)     sign-off         85.0 ps     0           11.5 ps    32        2 rules     37,782
 ``ctu_signoff`` (last)      sign-off, PASS   51.4 ps     0           11.4 ps    5         0           37,741
+``ctu_signoff`` (clean)     sign-off, PASS   51.4 ps     0           11.4 ps    5         0           37,741
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and

@@ -45,7 +45,7 @@ Status
 ------
 
 The whole sign-off run gives **SIGNOFF PASS**, and the project's own checks
-pass. The RTL is frozen (Coastline-CTU specification, section RTL freeze).
+pass, in a `make signoff` from a clean checkout of commit `57df6f1`. The RTL is frozen (Coastline-CTU specification, section RTL freeze).
 One requirement of the flow is open and stands in `signoff/pending`: global
 routing ends with 5 gcell edges one track over the router's adjusted
 capacity, though detailed routing is clean.
