@@ -1,9 +1,9 @@
 # Constraints of every mode at both corners
 
-# The port budgets' helper measures the tree over every scene of the session,
+# The port budgets' procedure measures the tree over every scene of the session,
 # so a mode could take its reference register from another mode's clocks (in
 # mbist, a bypass register that only test_mode clocks). While a mode's SDC is
-# read, the helper is shown that mode's scenes alone.
+# read, the procedure is shown that mode's scenes alone.
 if {[info commands ::sta::every_scene] eq ""} {
     rename ::sta::scenes ::sta::every_scene
     proc ::sta::scenes {} {

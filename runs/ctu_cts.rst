@@ -76,10 +76,10 @@ Port budgets in a session of several modes
 ------------------------------------------
 
 ``mbist`` read hold misses of up to 228 ps at the input registers. The port
-budgets' helper picks the register nearest the mean arrival over every scene
+budgets' procedure picks the register nearest the mean arrival over every scene
 of the session, and for ``mbist`` it chose a bypass register that only
 ``test_mode`` clocks, so the inputs of ``mbist`` were timed from an ideal
-clock. While a mode's SDC is read, the flow now shows the helper that mode's
+clock. While a mode's SDC is read, the flow now shows the procedure that mode's
 scenes alone, as sign-off has them one session a corner. The misses went.
 
 ==================================  ===================  ===================
