@@ -89,3 +89,9 @@ max = 35700
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 10000
+
+# outline fixed at RTL freeze: a 4:3 core at 52% starting utilization,
+# die 308.934 x 232.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 71735
