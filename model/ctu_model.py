@@ -27,6 +27,14 @@ REG_MBIST_CYCLES = 0x07
 ID_VALUE = 0x43540001
 MASK32 = 0xFFFFFFFF
 
+# macros in the order of their MBIST_FAIL bits: I0 to I12, D0 to D5, W
+MBIST_MACROS = [f"I{bank}" for bank in range(13)] + [f"D{bank}" for bank in range(6)] + ["W"]
+
+
+def mbist_fail_word(macros):
+    """MBIST_FAIL after a run in which exactly the named macros fail."""
+    return sum(1 << MBIST_MACROS.index(name) for name in set(macros))
+
 
 # fixed-point arithmetic
 
@@ -233,7 +241,7 @@ class Ctu:
         self.updates = []
         self.responses = []
         self.epoch = 0
-        self.mbist_fault_mask = 0
+        self.faulty_macros = set()
         self.clear_state()
 
     def clear_state(self):
@@ -283,7 +291,7 @@ class Ctu:
     def mbist_finished(self):
         self.mbist_state = "idle"
         self.mbist_done = 1
-        self.mbist_fail = self.mbist_fault_mask
+        self.mbist_fail = mbist_fail_word(self.faulty_macros)
         self.mbist_cycles = (5120, 10000)
 
     def word(self, data, first, last):
@@ -573,6 +581,18 @@ def self_test(count, seed):
         if abs(want) < 1.99 and abs(got - want) > 4e-4:
             failures += 1
             print(f"  solver FAIL: S00={s00} S11={s11} S01={s01}: T00 {got} against {want}")
+
+    # check the MBIST_FAIL bits of the first and last macro of each store
+    print("self-test: MBIST_FAIL bits")
+    for name, bit in (("I0", 0), ("I12", 12), ("D0", 13), ("D5", 18), ("W", 19)):
+        verdict = "ok" if mbist_fail_word([name]) == 1 << bit else "FAIL"
+        failures += verdict != "ok"
+        checks_run += 1
+        print(f"  {name} in bit {bit}: {verdict}")
+    verdict = "ok" if mbist_fail_word(MBIST_MACROS) == (1 << 20) - 1 else "FAIL"
+    failures += verdict != "ok"
+    checks_run += 1
+    print(f"  all 20 macros in bits 0 to 19: {verdict}")
 
     # check the packet rules on a short sequence
     print("self-test: packet rules")

@@ -17,6 +17,8 @@ COMMAND = "python3 model/gen_cases.py"
 # word {epoch[15:0], flags[7:0], 8'b0, word[127:0]}, and an expected response
 # {epoch[15:0], 8'h01, address, tag, 24'b0, mask, low, high}, whose register value
 # under mask lies in [low, high]. The epoch counts the resets before the entry.
+# A macro name step carries up to 16 characters of an instance path suffix in its
+# data, the first in the low byte, and its slot in the argument.
 
 # program operations
 OP_LIMIT = 0x00
@@ -35,6 +37,8 @@ OP_CHECK_SINCE = 0x0C
 OP_FIG_MBIST = 0x0D
 OP_REPORT = 0x0E
 OP_TEST_MODE = 0x0F
+OP_RAM_NAME = 0x10
+OP_RAM_FAULT = 0x11
 OP_END = 0xFF
 
 # SEND flags
@@ -63,6 +67,13 @@ WORD_SWEEP_END = 0x08
 WORD_BURST = 0x10
 
 POLL_TAG = 0xFE
+
+# path suffix of each macro instance, in the bench's slot order
+MACRO_PATHS = {
+    **{f"I{bank}": f"u_inv_store.g_bank[{bank}].u_collar.g_wide.u_sram.u_macro" for bank in range(13)},
+    **{f"D{bank}": f"u_delta_store.g_bank[{bank}].u_collar.g_wide.u_sram.u_macro" for bank in range(6)},
+    "W": "u_delta_store.u_weight_collar.g_narrow.u_sram.u_macro",
+}
 
 
 class Scenario:
@@ -210,6 +221,18 @@ class Scenario:
 
     def test_mode(self, on):
         self.op(OP_TEST_MODE, 1 if on else 0)
+
+    def ram_names(self):
+        for slot, path in enumerate(MACRO_PATHS.values()):
+            for start in range(0, len(path), 16):
+                text = int.from_bytes(path[start:start + 16].encode(), "little")
+                self.op(OP_RAM_NAME, 1 if start == 0 else 0, slot, text)
+
+    def ram_faults(self, names):
+        """Fault exactly the named macros from now on; the names must have been sent."""
+        slots = sum(1 << list(MACRO_PATHS).index(name) for name in names)
+        self.op(OP_RAM_FAULT, 0, 0, slots)
+        self.model.faulty_macros = set(names)
 
     # output files
 
@@ -364,7 +387,7 @@ def mbist():
 
 def mbist_fault():
     scenario = Scenario("mbist_fault", 104)
-    scenario.model.mbist_fault_mask = 1 << 19
+    scenario.model.faulty_macros = {"W"}
     scenario.read(model.REG_MBIST_FAIL)
     scenario.write(model.REG_CONTROL, 0x1)
     scenario.mark(0)
@@ -374,17 +397,14 @@ def mbist_fault():
     return scenario
 
 
-# MBIST_FAIL bits and the path suffixes that fault those macros alone
-SINGLE_FAULTS = {
-    7: "u_inv_store.g_bank[7].u_collar.g_wide.u_sram.u_macro",
-    15: "u_delta_store.g_bank[2].u_collar.g_wide.u_sram.u_macro",
-}
+# macros that the plusarg of mbist_fault_one faults by their path suffixes
+PLUSARG_FAULTS = ("I7", "D2")
 
 
 def mbist_fault_one():
     scenario = Scenario("mbist_fault_one", 113)
-    scenario.plusargs = "+test=mbist_fault_one +ram_fault=" + ",".join(SINGLE_FAULTS.values())
-    scenario.model.mbist_fault_mask = sum(1 << bit for bit in SINGLE_FAULTS)
+    scenario.plusargs = "+test=mbist_fault_one +ram_fault=" + ",".join(MACRO_PATHS[name] for name in PLUSARG_FAULTS)
+    scenario.model.faulty_macros = set(PLUSARG_FAULTS)
     scenario.read(model.REG_MBIST_FAIL)
     scenario.write(model.REG_CONTROL, 0x1)
     scenario.mark(0)
@@ -392,12 +412,37 @@ def mbist_fault_one():
     scenario.fig_mbist(0)
     scenario.read(model.REG_MBIST_FAIL)
     scenario.read(model.REG_STATUS)
+
+    # Fault the macros whose MBIST_FAIL bit number has bit b set, then the others, for b = 0 to 4.
+    # Each macro then fails in its own set of five of the ten runs, so a swapped, shared or stuck
+    # bit shows in at least one of them.
+    scenario.ram_names()
+    for b in range(5):
+        for value in (1, 0):
+            scenario.ram_faults([name for name in MACRO_PATHS if (model.MBIST_MACROS.index(name) >> b) & 1 == value])
+            mbist_check(scenario)
+
+    # a clean run clears every bit
+    scenario.ram_faults([])
+    mbist_check(scenario)
+    scenario.read_all()
     return scenario
+
+
+def mbist_check(scenario):
+    """Run MBIST once and read its result; the first poll must not see the last run's done."""
+    scenario.write(model.REG_CONTROL, 0x1)
+    scenario.mark(1)
+    scenario.wait(100)
+    scenario.poll_mbist()
+    scenario.check_since(1, 5120)
+    scenario.read(model.REG_MBIST_FAIL)
+    scenario.read(model.REG_STATUS)
 
 
 def mbist_fault_all():
     scenario = Scenario("mbist_fault_all", 112)
-    scenario.model.mbist_fault_mask = (1 << 19) - 1
+    scenario.model.faulty_macros = {name for name in MACRO_PATHS if name != "W"}
     scenario.write(model.REG_CONTROL, 0x1)
     scenario.mark(0)
     scenario.poll_mbist()

@@ -31,6 +31,8 @@ module ctu_tb;
   localparam logic [7:0] OP_FIG_MBIST = 8'h0D;
   localparam logic [7:0] OP_REPORT = 8'h0E;
   localparam logic [7:0] OP_TEST_MODE = 8'h0F;
+  localparam logic [7:0] OP_RAM_NAME = 8'h10;
+  localparam logic [7:0] OP_RAM_FAULT = 8'h11;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int WORD_VALID = 0;
@@ -138,6 +140,9 @@ module ctu_tb;
   logic [31:0] poll_value;
   longint last_poll_cycle;
   longint mark [16];
+
+  // macro instances that the program can fault
+  string ram_names [32];
 
   function automatic string hex(input logic [127:0] word);
     return $sformatf("%032h", word);
@@ -489,6 +494,30 @@ module ctu_tb;
     end
   endtask
 
+  // name chunks hold up to 16 characters, the first in the low byte
+  task automatic add_ram_name(input int slot, input bit first, input logic [127:0] text);
+    if (first) ram_names[slot] = "";
+    for (int k = 0; k < 16; k++)
+      if (text[8 * k +: 8] != 8'h00) ram_names[slot] = {ram_names[slot], $sformatf("%c", text[8 * k +: 8])};
+  endtask
+
+  // The macro models take the new list when their serial number steps. Both models get every
+  // list, and each matches the entries against its own instance path.
+  task automatic set_ram_faults(input logic [31:0] slots);
+    string list;
+    list = "";
+    for (int slot = 0; slot < 32; slot++) begin
+      if (!slots[slot]) continue;
+      if (ram_names[slot].len() == 0) fail($sformatf("fault set %h names slot %0d, which has no name", slots, slot));
+      list = list.len() == 0 ? ram_names[slot] : {list, ",", ram_names[slot]};
+    end
+    fakeram_256x128_faults::names = list;
+    fakeram7_256x32_faults::names = list;
+    fakeram_256x128_faults::serial++;
+    fakeram7_256x32_faults::serial++;
+    $display("%s: fault set %h at cycle %0d", test_name, slots, cycle);
+  endtask
+
   task automatic report();
     $display("FIGURE update_cycles %0d", max_interval);
     $display("FIGURE latency_cycles %0d", max_latency);
@@ -556,6 +585,7 @@ module ctu_tb;
     last_poll_cycle = 0;
     limit_cycles = 0;
     foreach (mark[i]) mark[i] = 0;
+    foreach (ram_names[i]) ram_names[i] = "";
     foreach (steps[i]) steps[i] = '0;
     foreach (updates[i]) updates[i] = '0;
     foreach (responses[i]) responses[i] = '0;
@@ -659,6 +689,8 @@ module ctu_tb;
           test_mode = flags[0];
           $display("%s: test_mode=%b at cycle %0d", test_name, test_mode, cycle);
         end
+        OP_RAM_NAME: add_ram_name(arg % 32, flags[0], data);
+        OP_RAM_FAULT: set_ram_faults(data[31:0]);
         OP_END: break;
         default: fail($sformatf("unknown operation %h at %0d", code, step));
       endcase

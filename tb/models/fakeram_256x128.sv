@@ -1,4 +1,12 @@
 // fakeram_256x128 simulation model
+
+// A testbench can move the fault during a run. It sets names, a list in the form of +ram_fault,
+// and then steps serial.
+package fakeram_256x128_faults;
+  string names = "";
+  int serial = 0;
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -12,35 +20,49 @@ module fakeram_256x128 (
   logic [127:0] stuck;
   string path;
   string target;
-  string entry;
-  int first;
   int index;
-  bit named;
 
-  // stick one data bit at 1 where an entry of +ram_fault names this module, or a suffix of this
-  // instance's path; entries are separated by commas
+  // an entry of a comma-separated list names this module, or a suffix of this instance's path
+  function automatic bit named(input string list);
+    int first;
+    string entry;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == 8'h2C) begin
+        entry = list.substr(first, i - 1);
+        first = i + 1;
+        if (entry.len() > 0 && entry.len() <= path.len()
+            && (entry == "fakeram_256x128" || path.substr(path.len() - entry.len(), path.len() - 1) == entry))
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // stick one data bit at 1 if the list names this instance, else free it
+  task automatic place_fault(input string list);
+    logic [127:0] fault;
+    fault = '0;
+    if (named(list)) fault[index % 128] = 1'b1;
+    if (fault != stuck) begin
+      if (fault != '0) $display("%s: data bit %0d stuck at 1", path, index % 128);
+      else $display("%s: data bit %0d free again", path, index % 128);
+    end
+    stuck = fault;
+  endtask
+
+  // take the fault from +ram_fault, and +ram_fault_bit for its bit
   initial begin
     stuck = '0;
     index = 0;
-    named = 1'b0;
     path = $sformatf("%m");
-    if ($value$plusargs("ram_fault=%s", target)) begin
-      first = 0;
-      for (int i = 0; i <= target.len(); i++) begin
-        if (i == target.len() || target[i] == 8'h2C) begin
-          entry = target.substr(first, i - 1);
-          first = i + 1;
-          if (entry.len() > 0 && entry.len() <= path.len()
-              && (entry == "fakeram_256x128" || path.substr(path.len() - entry.len(), path.len() - 1) == entry))
-            named = 1'b1;
-        end
-      end
-    end
-    if (named) begin
-      void'($value$plusargs("ram_fault_bit=%d", index));
-      stuck[index % 128] = 1'b1;
-      $display("%m: data bit %0d stuck at 1", index % 128);
-    end
+    void'($value$plusargs("ram_fault_bit=%d", index));
+    if ($value$plusargs("ram_fault=%s", target)) place_fault(target);
+  end
+
+  // move the fault when a testbench steps the serial number
+  always @(fakeram_256x128_faults::serial) begin
+    if (fakeram_256x128_faults::serial != 0) place_fault(fakeram_256x128_faults::names);
   end
 
   // registered read, one cycle after the access; rd_out holds while ce_in is low
