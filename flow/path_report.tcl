@@ -115,9 +115,10 @@ foreach cell [lsort -unique $path_cells] {
 
 # List the worst endpoints after the swap
 set handle [open $::env(SLVT_TRIAL) w]
-puts $handle [join {slack_ps endpoint swapped} \t]
+puts $handle [join {slack_ps endpoint startpoint swapped} \t]
 foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
                       -endpoint_path_count 1 -sort_by_slack] {
-    puts $handle [join [list [ps [$path_end slack]] [get_full_name [$path_end pin]] $swapped] \t]
+    puts $handle [join [list [ps [$path_end slack]] [get_full_name [$path_end pin]] \
+        [get_full_name [$path_end startpoint]] $swapped] \t]
 }
 close $handle

@@ -221,12 +221,22 @@ def main():
     for unit in order:
         members = sorted(by_unit[unit], key=lambda row: float(row["slack_ps"]))
         close = sum(1 for row in members if float(row["slack_ps"]) < target)
-        after = trial_worst.get(unit)
+        after = trial_worst.get(unit) if unit in detail_units else None
         rows.append([unit, len(members), f"{float(members[0]['slack_ps']):.1f}", close,
                      len(detail_units.get(unit, [])), f"{after:.1f}" if after is not None else "--",
                      literal(members[0]["endpoint"])])
     out += table(["unit", "endpoints", "worst (ps)", f"under {target:.1f} ps", f"in worst {args.count}",
                   "after SLVT trial (ps)", "worst endpoint"], rows)
+
+    out += heading("SLVT trial", "-")
+    trial_slack = [float(row["slack_ps"]) for row in trial]
+    out += table(["figure", "value"], [
+        ["cells on the reported paths swapped to SLVT", trial[0]["swapped"]],
+        ["worst setup slack after the swap", f"{min(trial_slack):.2f} ps ({min(trial_slack) - own_worst:+.2f} ps)"],
+        [f"endpoints under {target:.1f} ps, before and after",
+         f"{sum(1 for row in every if float(row['slack_ps']) < target)} and "
+         f"{sum(1 for slack in trial_slack if slack < target)}"],
+    ])
 
     out += heading(f"The {args.count} worst paths by unit", "-")
     rows = [[unit, len(members)] + profile(members) for unit, members in
