@@ -97,13 +97,15 @@ def report_paths(path):
 
 def excerpt(lines):
     """Keep the header, the clock pins of both registers, the checks and the slack."""
-    keep = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type|\s{8,}\(|Fanout)|/CLK |/clk |/QN? \(|/D \(|"
+    keep = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type|\s{8,}\(|Fanout)|/CLK |/clk |/QN? \(|"
                       r"data arrival time|data required time|clock uncertainty|clock reconvergence|"
                       r"library (setup|hold) time|external delay|max_delay|min_delay|slack \(| \(in\)|\(out\)|"
                       r"clock \S+ \((rise|fall) edge\)")
+    # Keep the endpoint's pin too, the line above the arrival
+    ends = {number - 1 for number, line in enumerate(lines) if "data arrival time" in line}
     kept, skipped, seen = [], 0, set()
-    for line in lines:
-        if keep.search(line) and not (line.strip().startswith("----")):
+    for number, line in enumerate(lines):
+        if (keep.search(line) or number in ends) and not line.strip().startswith("----"):
             # Give each total once, since the report repeats them above the slack
             total = re.search(r"data (arrival|required) time", line)
             if total and line.strip() in seen:
