@@ -4,8 +4,10 @@
 doc_default_goal := $(.DEFAULT_GOAL)
 
 DOC_LAYOUT := build/ctu/final
+DOC_SIGNOFF := build/signoff/ctu
+DOC_BUILD := build/integration
 
-.PHONY: pins
+.PHONY: pins clock-latency ir-wide
 
 # Pin table from the final DEF
 
@@ -13,5 +15,35 @@ pins: doc/pins.rst
 
 doc/pins.rst: $(DOC_LAYOUT)/ctu.def scripts/pin_table.py
 	python3 scripts/pin_table.py $(DOC_LAYOUT)/ctu.def --out $@
+
+# Clock insertion delay at each corner, one corner a session, on the final
+# database with sign-off's parasitics of that corner
+
+LATENCY_CORNERS := slow:SS fast:FF
+
+clock-latency:
+	@mkdir -p $(DOC_BUILD)
+	@for pair in $(LATENCY_CORNERS); do \
+	    corner=$${pair%%:*}; spef=$(DOC_SIGNOFF)/parasitics/$${pair##*:}.spef; \
+	    echo "clock-latency: $$corner from $$spef"; \
+	    env INPUT_DB=$(DOC_LAYOUT)/ctu.odb CORNERS=$$corner SPEF=$$spef \
+	        MODE_SDCS='func constraints/ctu_func.sdc' LATENCY_OUT=$(DOC_BUILD)/clock_latency_$$corner.tsv \
+	        $(PNR) flow/clock_latency.tcl > $(DOC_BUILD)/clock_latency_$$corner.log 2>&1 \
+	    || { tail -20 $(DOC_BUILD)/clock_latency_$$corner.log; exit 1; }; \
+	done
+	@printf 'corner\tsinks\tcount\tmin_ps\tmean_ps\tmax_ps\tfirst\tlast\n' > $(DOC_BUILD)/clock_latency.tsv
+	@cat $(foreach pair,$(LATENCY_CORNERS),$(DOC_BUILD)/clock_latency_$(firstword $(subst :, ,$(pair))).tsv) \
+	    >> $(DOC_BUILD)/clock_latency.tsv
+	@cut -f1-6 $(DOC_BUILD)/clock_latency.tsv | column -t
+
+# Static IR drop with the feed points on each M9 pin twice as far apart as
+# in the sign-off configuration
+
+ir-wide:
+	@mkdir -p $(DOC_BUILD)
+	python3 scripts/feed_config.py signoff/ctu.toml --spacing 2 --out $(DOC_BUILD)/ctu_wide.toml
+	signoff run $(DOC_BUILD)/ctu_wide.toml --only power,ir --out $(DOC_BUILD)/ir_wide \
+	    > $(DOC_BUILD)/ir_wide.log 2>&1; status=$$?; \
+	grep -h "Percentage drop" $(DOC_BUILD)/ir_wide/ir/*.log; tail -3 $(DOC_BUILD)/ir_wide.log; exit $$status
 
 .DEFAULT_GOAL := $(doc_default_goal)
