@@ -15,6 +15,10 @@ foreach corner $corners {
     write_spef $out/ctu_$corner.spef
 }
 
+# Read the parasitics back, since the timer sees no wires of an extraction
+# until then, and the mode constraints below must be timed on them
+read_spef $out/ctu_[lindex $corners 0].spef
+
 # Constraints of each mode as timed with the tree, port budgets at the mean
 # clock arrival
 set ::clock_tree_built 1
