@@ -248,32 +248,7 @@ final_picture: final
 	    -- "env DEF=$(FINAL)/ctu.def IMAGE=$(FINAL)/ctu_final.png \
 	        $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1"
 
-# Hand-off views: GDS, abstract, netlist, parasitics and constraints, then
-# the timing view of each corner in a session of its own
-
-HANDOFF := $(BUILD)/handoff
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ctu_$(mode).sdc)
-
-handoff: gds
-	@mkdir -p $(HANDOFF)
-	@$(STAGE) $(HANDOFF)/views \
-	    --inputs $(FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
-	    --outputs $(HANDOFF)/ctu.lef $(HANDOFF)/ctu.v $(HANDOFF)/ctu_slow.spef $(HANDOFF)/ctu_fast.spef \
-	        $(HANDOFF_SDCS) \
-	    -- "env INPUT_DB=$(FINAL)/ctu.odb HANDOFF_DIR=$(HANDOFF) MODE_SDCS='$(MODE_SDCS)' \
-	        $(PNR) flow/handoff.tcl > $(HANDOFF)/views.log 2>&1"
-	@for corner in slow fast; do \
-	    $(STAGE) $(HANDOFF)/liberty_$$corner \
-	        --inputs $(FINAL)/ctu.odb $(HANDOFF)/ctu_$$corner.spef $(HANDOFF)/ctu_func.sdc \
-	            flow/corners.tcl flow/handoff_lib.tcl \
-	        --outputs $(HANDOFF)/ctu_$$corner.lib \
-	        -- "env INPUT_DB=$(FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
-	            SDC=$(HANDOFF)/ctu_func.sdc VIEW_SDC=$(HANDOFF)/liberty_$$corner.sdc \
-	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib \
-	            $(PNR) flow/handoff_lib.tcl > $(HANDOFF)/liberty_$$corner.log 2>&1" || exit 1; \
-	done
-	@$(STAGE) $(HANDOFF)/gds --inputs $(FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
-	    -- "cp $(FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
+include flow/handoff.mk
 
 # Sign-off of the layout built from scratch, then the project's own checks;
 # every one runs, and any that fails fails the target

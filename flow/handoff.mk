@@ -1,0 +1,48 @@
+# Hand-off views for chip integration
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := build/handoff-work
+HANDOFF_CORNERS := slow fast
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ctu_$(mode).sdc)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ctu_$(corner).spef)
+HANDOFF_TABLES := $(HANDOFF)/scan_chains.tsv $(HANDOFF)/macros.tsv
+HANDOFF_STAGES := ctu.lef=views ctu.v=views $(foreach file,$(notdir $(HANDOFF_SPEFS) $(HANDOFF_SDCS)),$(file)=views) \
+    $(foreach corner,$(HANDOFF_CORNERS),ctu_$(corner).lib=liberty_$(corner)) ctu.gds=gds \
+    $(foreach file,$(notdir $(HANDOFF_TABLES)),$(file)=tables)
+
+.PHONY: handoff
+
+# Abstract, netlist, parasitics and the constraints of each mode, then the
+# timing view of each corner in a session of its own, the GDS, the tables
+# and the manifest; logs and stage stamps stay in the work folder
+
+handoff: gds
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@$(STAGE) $(HANDOFF_WORK)/views \
+	    --inputs $(FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
+	    --outputs $(HANDOFF)/ctu.lef $(HANDOFF)/ctu.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+	    -- "env INPUT_DB=$(FINAL)/ctu.odb HANDOFF_DIR=$(HANDOFF) MODE_SDCS='$(MODE_SDCS)' \
+	        $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1"
+	@for corner in $(HANDOFF_CORNERS); do \
+	    $(STAGE) $(HANDOFF_WORK)/liberty_$$corner \
+	        --inputs $(FINAL)/ctu.odb $(HANDOFF)/ctu_$$corner.spef $(HANDOFF)/ctu_func.sdc \
+	            flow/corners.tcl flow/handoff_lib.tcl \
+	        --outputs $(HANDOFF)/ctu_$$corner.lib \
+	        -- "env INPUT_DB=$(FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
+	            SDC=$(HANDOFF)/ctu_func.sdc VIEW_SDC=$(HANDOFF_WORK)/liberty_$$corner.sdc \
+	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib \
+	            $(PNR) flow/handoff_lib.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1" || exit 1; \
+	done
+	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
+	    -- "cp $(FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
+	@$(STAGE) $(HANDOFF_WORK)/tables \
+	    --inputs $(HANDOFF)/ctu.v $(BUILD)/stitch/chains.tsv $(FINAL)/ctu.def doc/plan.rst \
+	        scripts/handoff_tables.py scripts/check_scan.py scripts/netlist.py scripts/cell_models.py \
+	    --outputs $(HANDOFF_TABLES) \
+	    -- "python3 scripts/handoff_tables.py scan --netlist $(HANDOFF)/ctu.v --chains $(BUILD)/stitch/chains.tsv \
+	            --platform $(PLATFORM_DIR) --macro-models $(MACRO_MODELS) --out $(HANDOFF)/scan_chains.tsv \
+	            > $(HANDOFF_WORK)/tables.log 2>&1 \
+	        && python3 scripts/handoff_tables.py macros --def $(FINAL)/ctu.def --plan doc/plan.rst \
+	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1"
+	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' \
+	    --stage $(foreach pair,$(HANDOFF_STAGES),$(firstword $(subst =, ,$(pair)))=$(HANDOFF_WORK)/$(lastword $(subst =, ,$(pair))).stamp.json)
