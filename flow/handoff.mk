@@ -10,7 +10,9 @@ HANDOFF_STAGES := ctu.lef=views ctu.v=views $(foreach file,$(notdir $(HANDOFF_SP
     $(foreach corner,$(HANDOFF_CORNERS),ctu_$(corner).lib=liberty_$(corner)) ctu.gds=gds \
     $(foreach file,$(notdir $(HANDOFF_TABLES)),$(file)=tables)
 
-.PHONY: handoff
+.PHONY: handoff check-views check-views-fail
+
+SIGNOFF_CHECKS += check-views check-views-fail
 
 # Abstract, netlist, parasitics and the constraints of each mode, then the
 # timing view of each corner in a session of its own, the GDS, the tables
@@ -46,3 +48,22 @@ handoff: gds
 	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1"
 	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' \
 	    --stage $(foreach pair,$(HANDOFF_STAGES),$(firstword $(subst =, ,$(pair)))=$(HANDOFF_WORK)/$(lastword $(subst =, ,$(pair))).stamp.json)
+
+# View check: pins, size, and the port arcs of the Liberty view against the
+# netlist with its parasitics, at the same constraints. The bound is a third
+# of the 30 ps setup uncertainty of clk.
+
+VIEW_ARC_BOUND := 10
+VIEWS_CHECK = python3 scripts/check_views.py --lef $(HANDOFF)/ctu.lef --netlist $(HANDOFF)/ctu.v \
+    --def $(FINAL)/ctu.def --sdc $(HANDOFF)/ctu_func.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),--liberty-$(corner) $(HANDOFF)/ctu_$(corner).lib \
+        --spef-$(corner) $(HANDOFF)/ctu_$(corner).spef) \
+    --timer '$(PNR)' --script flow/port_timing.tcl --bound $(VIEW_ARC_BOUND)
+
+check-views: handoff
+	@$(VIEWS_CHECK) --build $(HANDOFF_WORK)/views
+
+# The view check on spoiled copies of a view, each of which it must fail
+
+check-views-fail: handoff
+	@python3 scripts/check_cases.py tests/cases/views $(HANDOFF_WORK)/cases -- $(VIEWS_CHECK)
