@@ -120,9 +120,13 @@ foreach object [get_ports *] {
     if {$port in $clock_ports} continue
     set direction [get_property $object direction]
     foreach limit {max min} {
+        # An output is one endpoint, so take several paths to it: a path from
+        # an input must not hide the worst path from a register
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set per_endpoint [expr {$direction eq "input" ? 1 : 50}]
         set found {}
-        foreach path [find_timing_paths $side $object -path_delay $limit -group_path_count 50 -endpoint_path_count 1] {
+        foreach path [find_timing_paths $side $object -path_delay $limit -group_path_count 50 \
+                          -endpoint_path_count $per_endpoint] {
             set start [get_property $path startpoint]
             set end [get_property $path endpoint]
             if {[is_port $start] && [is_port $end]} {
