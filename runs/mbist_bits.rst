@@ -34,30 +34,30 @@ wrong at least once. The bench still holds its 12 runs, and
 Macros and runs
 ---------------
 
-=====  =======================================================  ===  =====================
-macro  instance (under ``dut``)                                 bit  runs with a fault
-=====  =======================================================  ===  =====================
-I0     ``u_inv_store.g_bank[0].u_collar.g_wide.u_sram.u_macro``   0  3, 5, 7, 9, 11
-I1     ``u_inv_store.g_bank[1].u_collar.g_wide.u_sram.u_macro``   1  2, 5, 7, 9, 11
-I2     ``u_inv_store.g_bank[2].u_collar.g_wide.u_sram.u_macro``   2  3, 4, 7, 9, 11
-I3     ``u_inv_store.g_bank[3].u_collar.g_wide.u_sram.u_macro``   3  2, 4, 7, 9, 11
-I4     ``u_inv_store.g_bank[4].u_collar.g_wide.u_sram.u_macro``   4  3, 5, 6, 9, 11
-I5     ``u_inv_store.g_bank[5].u_collar.g_wide.u_sram.u_macro``   5  2, 5, 6, 9, 11
-I6     ``u_inv_store.g_bank[6].u_collar.g_wide.u_sram.u_macro``   6  3, 4, 6, 9, 11
-I7     ``u_inv_store.g_bank[7].u_collar.g_wide.u_sram.u_macro``   7  1, 2, 4, 6, 9, 11
-I8     ``u_inv_store.g_bank[8].u_collar.g_wide.u_sram.u_macro``   8  3, 5, 7, 8, 11
-I9     ``u_inv_store.g_bank[9].u_collar.g_wide.u_sram.u_macro``   9  2, 5, 7, 8, 11
-I10    ``u_inv_store.g_bank[10].u_collar.g_wide.u_sram.u_macro`` 10  3, 4, 7, 8, 11
-I11    ``u_inv_store.g_bank[11].u_collar.g_wide.u_sram.u_macro`` 11  2, 4, 7, 8, 11
-I12    ``u_inv_store.g_bank[12].u_collar.g_wide.u_sram.u_macro`` 12  3, 5, 6, 8, 11
-D0     ``u_delta_store.g_bank[0].u_collar.g_wide.u_sram.u_macro`` 13  2, 5, 6, 8, 11
-D1     ``u_delta_store.g_bank[1].u_collar.g_wide.u_sram.u_macro`` 14  3, 4, 6, 8, 11
-D2     ``u_delta_store.g_bank[2].u_collar.g_wide.u_sram.u_macro`` 15  1, 2, 4, 6, 8, 11
-D3     ``u_delta_store.g_bank[3].u_collar.g_wide.u_sram.u_macro`` 16  3, 5, 7, 9, 10
-D4     ``u_delta_store.g_bank[4].u_collar.g_wide.u_sram.u_macro`` 17  2, 5, 7, 9, 10
-D5     ``u_delta_store.g_bank[5].u_collar.g_wide.u_sram.u_macro`` 18  3, 4, 7, 9, 10
-W      ``u_delta_store.u_weight_collar.g_narrow.u_sram.u_macro``  19  2, 4, 7, 9, 10
-=====  =======================================================  ===  =====================
+=====  ==========================================================  ==========  ===  ==================
+macro  instance (under ``dut``)                                    bank        bit  runs with a fault
+=====  ==========================================================  ==========  ===  ==================
+I0     ``u_inv_store.g_bank[0].u_collar.g_wide.u_sram.u_macro``    inverse 0     0  3, 5, 7, 9, 11
+I1     ``u_inv_store.g_bank[1].u_collar.g_wide.u_sram.u_macro``    inverse 1     1  2, 5, 7, 9, 11
+I2     ``u_inv_store.g_bank[2].u_collar.g_wide.u_sram.u_macro``    inverse 2     2  3, 4, 7, 9, 11
+I3     ``u_inv_store.g_bank[3].u_collar.g_wide.u_sram.u_macro``    inverse 3     3  2, 4, 7, 9, 11
+I4     ``u_inv_store.g_bank[4].u_collar.g_wide.u_sram.u_macro``    inverse 4     4  3, 5, 6, 9, 11
+I5     ``u_inv_store.g_bank[5].u_collar.g_wide.u_sram.u_macro``    inverse 5     5  2, 5, 6, 9, 11
+I6     ``u_inv_store.g_bank[6].u_collar.g_wide.u_sram.u_macro``    inverse 6     6  3, 4, 6, 9, 11
+I7     ``u_inv_store.g_bank[7].u_collar.g_wide.u_sram.u_macro``    inverse 7     7  1, 2, 4, 6, 9, 11
+I8     ``u_inv_store.g_bank[8].u_collar.g_wide.u_sram.u_macro``    inverse 8     8  3, 5, 7, 8, 11
+I9     ``u_inv_store.g_bank[9].u_collar.g_wide.u_sram.u_macro``    inverse 9     9  2, 5, 7, 8, 11
+I10    ``u_inv_store.g_bank[10].u_collar.g_wide.u_sram.u_macro``   inverse 10   10  3, 4, 7, 8, 11
+I11    ``u_inv_store.g_bank[11].u_collar.g_wide.u_sram.u_macro``   inverse 11   11  2, 4, 7, 8, 11
+I12    ``u_inv_store.g_bank[12].u_collar.g_wide.u_sram.u_macro``   inverse 12   12  3, 5, 6, 8, 11
+D0     ``u_delta_store.g_bank[0].u_collar.g_wide.u_sram.u_macro``  delta 0      13  2, 5, 6, 8, 11
+D1     ``u_delta_store.g_bank[1].u_collar.g_wide.u_sram.u_macro``  delta 1      14  3, 4, 6, 8, 11
+D2     ``u_delta_store.g_bank[2].u_collar.g_wide.u_sram.u_macro``  delta 2      15  1, 2, 4, 6, 8, 11
+D3     ``u_delta_store.g_bank[3].u_collar.g_wide.u_sram.u_macro``  delta 3      16  3, 5, 7, 9, 10
+D4     ``u_delta_store.g_bank[4].u_collar.g_wide.u_sram.u_macro``  delta 4      17  2, 5, 7, 9, 10
+D5     ``u_delta_store.g_bank[5].u_collar.g_wide.u_sram.u_macro``  delta 5      18  3, 4, 7, 9, 10
+W      ``u_delta_store.u_weight_collar.g_narrow.u_sram.u_macro``   weights      19  2, 4, 7, 9, 10
+=====  ==========================================================  ==========  ===  ==================
 
 Results
 -------
