@@ -62,9 +62,10 @@ W      ``u_delta_store.u_weight_collar.g_narrow.u_sram.u_macro``   weights      
 Results
 -------
 
-The values below were read back from the RTL in Verilator, with the bench's
-own reads of registers 0x05 and 0x02 printed. Every one equals the model's
-word, and the run ends with ``BENCH PASS``. The team simulator gave the same
+The values below were read back from the RTL in Verilator, by a copy of the
+bench in the build folder that also prints each read of registers 0x05 and
+0x02. Every one equals the model's word, and the run ends with ``BENCH
+PASS``. The team simulator gave the same
 pass on the same vectors.
 
 ===  ========================  ===================  ====================  ========
