@@ -528,7 +528,8 @@ def show_difference(folder, stem, names):
     """Let Yosys's own solver find the leaf values that tell the two apart."""
     listing = os.path.join(folder, f"{stem}.cex.txt")
     run(["yosys", "-q", "-p", f"read_verilog {stem}.v; hierarchy -top miter; proc; flatten; "
-         f"tee -o {listing} sat -prove differs 0 -show-inputs"], os.path.join(folder, f"{stem}.cex.log"), cwd=folder)
+         f"tee -o {stem}.cex.txt sat -prove differs 0 -show-inputs"], os.path.join(folder, f"{stem}.cex.log"),
+        cwd=folder)
     values = {}
     if os.path.exists(listing):
         with open(listing) as handle:
@@ -593,7 +594,7 @@ def main():
     # The cones are walked depth first, through adder chains of a few hundred gates
     sys.setrecursionlimit(20000)
 
-    folder = os.path.realpath(args.folder)
+    folder = os.path.normpath(args.folder)
     os.makedirs(folder, exist_ok=True)
     for stale in glob.glob(os.path.join(folder, "point_*")) + glob.glob(os.path.join(folder, "report.json")):
         os.remove(stale)
@@ -656,8 +657,9 @@ def main():
                 print(f"{point}: UNDECIDED, see {folder}/{stem}.abc.log", flush=True)
             report["points"][point] = entry
             verdict = max(verdict, result)
-    except CheckError as error:
-        print(f"error: {error}", flush=True)
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        # a check that cannot run fails as undecided, never as a difference
+        print(f"error: {error!r}" if not isinstance(error, CheckError) else f"error: {error}", flush=True)
         report["error"] = str(error)
         verdict = UNDECIDED
 
