@@ -3,6 +3,8 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := build/handoff-work
 HANDOFF_CORNERS := slow fast
+# Asynchronous inputs, which the timing views carry without an arc
+ASYNC_PORTS := rst_n
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ctu_$(mode).sdc)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ctu_$(corner).spef)
 HANDOFF_TABLES := $(HANDOFF)/scan_chains.tsv $(HANDOFF)/macros.tsv
@@ -32,7 +34,7 @@ handoff: gds
 	        --outputs $(HANDOFF)/ctu_$$corner.lib \
 	        -- "env INPUT_DB=$(FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
 	            SDC=$(HANDOFF)/ctu_func.sdc VIEW_SDC=$(HANDOFF_WORK)/liberty_$$corner.sdc \
-	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib \
+	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib ASYNC_PORTS='$(ASYNC_PORTS)' \
 	            $(PNR) flow/handoff_lib.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1" || exit 1; \
 	done
 	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
@@ -58,7 +60,7 @@ VIEWS_CHECK = python3 scripts/check_views.py --lef $(HANDOFF)/ctu.lef --netlist 
     --def $(FINAL)/ctu.def --sdc $(HANDOFF)/ctu_func.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),--liberty-$(corner) $(HANDOFF)/ctu_$(corner).lib \
         --spef-$(corner) $(HANDOFF)/ctu_$(corner).spef) \
-    --timer '$(PNR)' --script flow/port_timing.tcl --bound $(VIEW_ARC_BOUND)
+    --timer '$(PNR)' --script flow/port_timing.tcl --bound $(VIEW_ARC_BOUND) --async-ports $(ASYNC_PORTS)
 
 check-views: handoff
 	@$(VIEWS_CHECK) --build $(HANDOFF_WORK)/views

@@ -177,6 +177,21 @@ def compare_timing(checker, args, corner, flat, model):
         logs = " and ".join(log for arcs, log in (flat, model) if arcs is None)
         return checker.item(name, False, f"the timing session did not finish; see {logs}")
     flat, model = flat[0], model[0]
+
+    # An asynchronous input has no arc in the view; the flat netlist holds
+    # its bound into the synchronizer
+    for port in args.async_ports:
+        bound = {key: value for key, value in flat.items() if key[0] == port}
+        # A path that ends on the view's own pin is the wrapper's wire, not an arc
+        modelled = sorted(key[1] for key, value in model.items() if key[0] == port and value[1] != f"u_ctu/{port}")
+        detail = (", ".join(f"flat {key[1]} {value[0]:.1f} ps slack to {value[1]}" for key, value in sorted(bound.items()))
+                  or "no arc in the flat netlist")
+        detail += "; Liberty view " + (f"has arcs {', '.join(modelled)}" if modelled else "has no arc, as asynchronous")
+        checker.item(f"asynchronous {port} {CORNERS[corner]}",
+                     bool(bound) and all(value[0] >= 0 for value in bound.values()) and not modelled, detail)
+        flat = {key: value for key, value in flat.items() if key[0] != port}
+        model = {key: value for key, value in model.items() if key[0] != port}
+
     only_flat = sorted(set(flat) - set(model))
     only_model = sorted(set(model) - set(flat))
     common = sorted(set(flat) & set(model))
@@ -217,6 +232,8 @@ def main():
         parser.add_argument(f"--spef-{corner}", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a timing script")
     parser.add_argument("--script", default="flow/port_timing.tcl")
+    parser.add_argument("--async-ports", nargs="*", default=[],
+                        help="asynchronous inputs, bounded in the netlist and without an arc in the view")
     parser.add_argument("--bound", type=float, default=10.0, help="largest slack difference of a port arc, ps")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--build", required=True)
