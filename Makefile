@@ -4,9 +4,10 @@ include tools/tools.mk
 
 # Checks of the project's own that make signoff runs after the sign-off tool;
 # the makefiles included below add their targets
-SIGNOFF_CHECKS := formal formal-broken stage-checks check-scripts-fail
+SIGNOFF_CHECKS := formal formal-broken equivalence-points equivalence-points-broken stage-checks check-scripts-fail
 SIGNOFF_OUT := build/signoff/ctu
 include formal/formal.mk
+include formal/points.mk
 include scripts/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -249,6 +250,8 @@ final_picture: final
 	        $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1"
 
 include flow/handoff.mk
+include flow/paths.mk
+include flow/picture.mk
 
 # Sign-off of the layout built from scratch, then the project's own checks;
 # every one runs, and any that fails fails the target

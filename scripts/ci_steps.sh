@@ -39,6 +39,7 @@ step function signoff_step build/ci/function run signoff/ctu.toml \
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
+step equivalence-points make equivalence-points equivalence-points-broken POINTS_NETLIST=build/ctu/place/ctu.v
 step early make early
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
