@@ -103,7 +103,11 @@ scan: grid
 	    -- "env INPUT_DB=$(BUILD)/grid/ctu.odb STAGE_DIR=$(BUILD)/scan \
 	        $(PNR) flow/scan_swap.tcl > $(BUILD)/scan/scan.log 2>&1"
 
-# Global placement
+# Global placement, with each collar held in its macro's pin channel and
+# COLLAR_REACH um into the middle band
+
+COLLAR_REACH := 12
+COLLAR_MARGIN := 2
 
 global_place: scan
 	@$(STAGE) $(BUILD)/global_place/global_place \
@@ -111,6 +115,7 @@ global_place: scan
 	    --outputs $(BUILD)/global_place/ctu.odb $(BUILD)/global_place/ctu.def \
 	    -- "env INPUT_DB=$(BUILD)/scan/ctu.odb STAGE_DIR=$(BUILD)/global_place SDC=$(SDC) \
 	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET) \
+	        COLLAR_REACH=$(COLLAR_REACH) COLLAR_MARGIN=$(COLLAR_MARGIN) \
 	        $(PNR) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1"
 
 # Scan chains by place

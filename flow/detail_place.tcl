@@ -32,6 +32,12 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Drop the collar regions once global placement has used them, since the
+# detailed placer keeps every other cell out of a region, repair buffers too
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
