@@ -55,5 +55,110 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Keep the M6 straps only over the rows. The macros draw their supply from M4
+# through M5, and no cell stands within the keepout around them, so M6 there
+# serves nothing and is left to the wires that cross over a macro from its
+# pins. A piece that no via joins goes as well, and so do the M5 to M6 vias
+# under the removed parts.
+set m6 [[ord::get_db_tech] findLayer M6]
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc joins_layer {box layer} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    foreach via_box [$via getBoxes] {
+        if {[$via_box getTechLayer] eq $layer} { return 1 }
+    }
+    return 0
+}
+
+proc centre_inside {box x0 y0 x1 y1} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+# Merge spans given as {x0 x1} pairs
+proc merge_spans {spans} {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+        } else {
+            lappend merged $span
+        }
+    }
+    return $merged
+}
+
+set cut_straps 0
+set dropped_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[joins_layer $box $m6]} { lappend vias $box }
+            } elseif {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY] * 100} {
+                lappend straps $box
+            }
+        }
+        set removed {}
+        foreach strap $straps {
+            set x0 [$strap xMin]
+            set y0 [$strap yMin]
+            set x1 [$strap xMax]
+            set y1 [$strap yMax]
+            set spans {}
+            foreach row $rows {
+                lassign $row rx0 ry0 rx1 ry1
+                if {$ry1 <= $y0 || $ry0 >= $y1 || $rx1 <= $x0 || $rx0 >= $x1} continue
+                lappend spans [list [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}]]
+            }
+            set pieces [merge_spans $spans]
+            if {$pieces eq [list [list $x0 $x1]]} continue
+
+            # Keep the pieces that a via still joins
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece px0 px1
+                foreach via $vias {
+                    if {[centre_inside $via $px0 $y0 $px1 $y1]} {
+                        lappend kept $piece
+                        break
+                    }
+                }
+            }
+            set type [$strap getWireShapeType]
+            odb::dbSBox_destroy $strap
+            incr cut_straps
+            set from $x0
+            foreach piece $kept {
+                lassign $piece px0 px1
+                odb::dbSBox_create $swire $m6 $px0 $y0 $px1 $y1 $type
+                lappend removed [list $from $y0 $px0 $y1]
+                set from $px1
+            }
+            lappend removed [list $from $y0 $x1 $y1]
+        }
+        foreach via $vias {
+            foreach gap $removed {
+                if {[centre_inside $via {*}$gap]} {
+                    odb::dbSBox_destroy $via
+                    incr dropped_vias
+                    break
+                }
+            }
+        }
+    }
+}
+puts "M6 straps cut back to the rows: $cut_straps, vias removed: $dropped_vias"
+
 write_db $::env(STAGE_DIR)/ctu.odb
 write_def $::env(STAGE_DIR)/ctu.def
