@@ -36,14 +36,18 @@ clock-latency:
 	    >> $(DOC_BUILD)/clock_latency.tsv
 	@cut -f1-6 $(DOC_BUILD)/clock_latency.tsv | column -t
 
-# Static IR drop with the feed points on each M9 pin twice as far apart as
-# in the sign-off configuration
+# Static IR drop with the feed points on each M9 pin FEED_SPACING times as
+# far apart as in the sign-off configuration. FEED_SPACING=5 leaves one point
+# in the middle of each pin.
+
+FEED_SPACING := 2
+FEED_RUN := wide
 
 ir-wide:
 	@mkdir -p $(DOC_BUILD)
-	python3 scripts/feed_config.py signoff/ctu.toml --spacing 2 --out $(DOC_BUILD)/ctu_wide.toml
-	signoff run $(DOC_BUILD)/ctu_wide.toml --only power,ir --out $(DOC_BUILD)/ir_wide \
-	    > $(DOC_BUILD)/ir_wide.log 2>&1; status=$$?; \
-	grep -h "Percentage drop" $(DOC_BUILD)/ir_wide/ir/*.log; tail -3 $(DOC_BUILD)/ir_wide.log; exit $$status
+	python3 scripts/feed_config.py signoff/ctu.toml --spacing $(FEED_SPACING) --out $(DOC_BUILD)/ctu_$(FEED_RUN).toml
+	signoff run $(DOC_BUILD)/ctu_$(FEED_RUN).toml --only power,ir --out $(DOC_BUILD)/ir_$(FEED_RUN) \
+	    > $(DOC_BUILD)/ir_$(FEED_RUN).log 2>&1; status=$$?; \
+	grep -h "Percentage drop" $(DOC_BUILD)/ir_$(FEED_RUN)/ir/*.log; tail -3 $(DOC_BUILD)/ir_$(FEED_RUN).log; exit $$status
 
 .DEFAULT_GOAL := $(doc_default_goal)
