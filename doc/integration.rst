@@ -2,9 +2,16 @@ Coastline-CTU integration notes
 ===============================
 
 Coastline-CTU is delivered as one hard block, ``ctu``, for the baseband SoC,
-which carries four of them, one per carrier. This note tells you what the
-block expects of the SoC around it. The ports, packets and registers are in
-the interface specification (Coastline-CTU interface specification).
+which carries four of them, one per carrier. It is a flat ASAP7 block of
+54,763 cells after synthesis and 20 SRAM macros, and runs from one clock,
+``clk``, at 1.0 GHz. This note tells you how to place, feed, time and test
+it. The ports, packets and registers are in the interface specification
+(Coastline-CTU interface specification).
+
+The figures come from the layout and sign-off of run ``ctu_signoff`` (final
+DEF with SHA-256 ``db99a835...``). Those of sections Clock and Power were
+measured on that layout in run ``integration``. The make target named with
+each table makes it again after the layout is rebuilt.
 
 Views
 -----
@@ -27,45 +34,214 @@ scan chains          ``build/ctu/stitch/chains.tsv``, the order of the flops in 
 MBIST groups         the specification, section Memory BIST
 ==================== ===================================================================
 
+The largest difference of any port arc between the Liberty views and the
+flat netlist with its parasitics is (open) at SS and (open) at FF.
+
 Outline and pins
 ----------------
 
-The die is 308.934 x 232.200 um and the core 306.774 x 230.040 um. The input
-link's pins are on the west edge, the output link's on the east edge, and
-``clk``, ``rst_n``, ``sym_strobe``, ``test_mode``, ``scan_en``, ``scan_in``
-and ``scan_out`` on the south edge, near its middle. Signals of the block use
-M1 to M7 only. On M7 the block leaves 32 of every 96 tracks free over the
-whole die, 2.048 um of every 6.144 um counted from the die's west edge, for
-the SoC's antenna-stream buses. The block's routing blockages cover them,
-and no wire or via of the block lies on them.
+The die is 308.934 x 232.200 um and the core 306.774 x 230.040 um, with the
+origin at the die's south-west corner. The input link's pins are on the west
+edge and the output link's on the east edge, at the same heights. The
+remaining pins sit near the middle of the south edge, under the clock root.
+
+The table lists every pin. A signal pin's position is the centre of its
+shape along its edge, y on the west and east edges and x on the south edge,
+and a bus gives the positions of its end bits. Every bus rises in bit order
+along its edge. ``clk`` sits among the ``scan_in`` pins. Signal pins are
+0.024 um wide and 0.084 um deep, on the die edge. The supply pins are straps
+that run north to south over the whole die.
+
+.. include:: pins.rst
+
+``make pins`` writes this table again from ``build/ctu/final/ctu.def``.
+
+Signals of the block use M1 to M7 only. On M7 the block leaves 32 of every
+96 tracks free over the whole die, 2.048 um of every 6.144 um counted from
+the die's west edge, for the SoC's antenna-stream buses. The block's routing
+blockages cover them, and no wire or via of the block lies on them. M8 and
+M9 carry the block's power grid, so route none of your signals across the
+block on them.
+
+Clock
+-----
+
+Balance your tree to the mean insertion delay of the block's registers,
+which is also the reference of every port budget. The insertion delay of a
+sink is the arrival of the rising edge of ``clk`` at its clock pin, from the
+``clk`` pin, with ``clk`` driven by ``BUFx2_ASAP7_75t_R``, sign-off's
+parasitics of that corner and the 5% derates. It is taken midway between the
+early and the late arrival, as the port budgets take it.
+
+======  =========  =======  ========  =========  ========
+corner  sinks      count    min (ps)  mean (ps)  max (ps)
+======  =========  =======  ========  =========  ========
+SS      registers  9,865    356.0     365.3      376.4
+SS      macros     20       239.5     244.2      249.8
+FF      registers  9,865    220.9     229.1      240.7
+FF      macros     20       148.4     154.1      159.8
+======  =========  =======  ========  =========  ========
+
+``make clock-latency`` measures it again, one corner a session, and writes
+``build/integration/clock_latency.tsv``. The macros are clocked on a branch of
+their own, 121 ps ahead of the registers at SS and 75 ps at FF, which gives
+the read paths time. You need not balance to them. The 2,464 bypass
+registers of the memory collars are not counted, because their clock gate is
+shut outside ``test_mode``. In ``scan_shift`` they are clocked by the same
+tree.
+
+The Liberty views also carry the tree, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``. Use the table to balance your tree,
+not these arcs. At SS the latest arrival in them is 344 to 365 ps over their
+input slews, below the 376 ps of the table, and the difference has not been
+explained yet.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its pins are M9 straps.
-The static IR drop was computed with each M9 pin fed at five points 46 um
-apart, which stands for the SoC's straps above the block: 1.87% on VDD and
-1.28% on VSS against 3%, at 177.2 mW from the workload's busy window. With one
-feed point a pin the drop was 7.1% and 9.0%, so the SoC must connect every M9
-pin along its length, at least as densely as this. The drop inside the SoC's
-grid adds to the block's, and the 3% of the specification is the block's
-share.
+The block has one supply, VDD, and one ground, VSS, with no pin on any
+other layer. Its pins are M9 straps, 1.6 um wide, that run north to south
+over the whole die every 10.8 um: 28 of VDD at x = 8.48 to 300.08 um and 29
+of VSS at x = 3.08 to 305.48 um. The only layer above M9 in the kit is Pad,
+which runs east to west and joins M9 through V9. Build your straps or bumps
+on Pad, and connect every M9 pin of the block where it crosses a strap of its
+own net.
+
+The block's static IR drop was computed with each M9 pin fed at points along
+its length, which stand for the crossings of your Pad straps, at 177.2 mW
+from the workload's busy window:
+
+================================  ============  ==========  ==========
+feed of each M9 pin               strap pitch   VDD drop    VSS drop
+================================  ============  ==========  ==========
+five points (sign-off)            46 um         1.87%       1.28%
+three points                      92 um         2.33%       1.70%
+one point in the middle           one pair      7.47%       9.46%
+================================  ============  ==========  ==========
+
+``make ir-wide`` gives the second row, and ``make ir-wide FEED_SPACING=5
+FEED_RUN=single`` the third. Each runs sign-off's power and IR checks on a
+copy of its configuration with fewer feed points, and takes about 12 minutes.
+
+The 3% limit of the specification is the block's share, and the drop inside
+your grid adds to it. Run a pair of Pad straps, one VDD and one VSS, across
+the block every 46 um, centred on y = 24.1, 70.1, 116.1, 162.1 and 208.1 um
+in the block's coordinates. Make each strap at least 1.6 um wide, as wide as
+the M9 pins, so that every crossing holds a square V9 array. Pad asks for
+2.0 um between straps, so the two straps of a pair have their centres 3.6 um
+apart. Pad also asks for 20% to 80% metal in every 100 um window, which
+straps at this pitch do not reach alone.
+
+At twice the pitch, with pairs at y = 24.1, 116.1 and 208.1 um only, the
+drop still meets the 3%, and is worst on VDD at the south edge. Sign-off
+assumes a pitch of 46 um, and 92 um is the widest pitch that has been shown
+to hold.
 
 Timing at the boundary
 ----------------------
 
 Every port is registered, except ``out_ready``, which selects the hold or
 advance of the output register through a buffer tree. Port budgets count
-from the mean clock arrival at the block's registers: 400 ps on the input
-link, 500 ps on the output link, 40% of the period on south inputs and 50% on
-``scan_out``. The ports expect a driver no weaker than ``BUFx2_ASAP7_75t_R``
-and loads of 5 fF (10 fF on ``out_``). ``rst_n`` is asynchronous; both of its
-edges pass a synchronizer, and it must stay low for at least 4 clock cycles.
+from the mean clock arrival at the block's registers (section Clock): 400 ps
+on the input link, 500 ps on the output link, 40% of the period on south
+inputs and 50% on ``scan_out``. The ports expect a driver no weaker than
+``BUFx2_ASAP7_75t_R`` and loads of 5 fF (10 fF on ``out_``).
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It is sampled by a single flop and
+passed through two more, so you may drive it from any clock domain, and it
+needs no timing against ``clk``. Hold ``rst_n`` low for at least 4 cycles of
+``clk``, with ``clk`` running. ``in_ready`` and ``out_valid`` fall by the third
+rising edge after ``rst_n`` falls and the rest of the logic one edge later,
+and ``in_ready`` rises at the fourth edge after ``rst_n`` rises.
+
+Every reset behind the synchronizer is synchronous, and the synchronizer's
+first flop alone samples the pin. A shorter pulse therefore resets the whole
+block if one rising edge samples it low, and nothing at all if none does.
+The block never takes part of a reset. A pulse shorter than one period can
+fall between two edges, and one that covers a single edge can be lost to a
+metastable sample, so a short pulse gives no assured reset. A reset with
+``clk`` stopped does nothing. Macro contents survive a reset, but every
+anchored bit is cleared, so you must send each sub-band's anchor again before
+its deltas.
 
 Test
 ----
 
-Scan uses ``test_mode`` = 1 with ``scan_en`` toggling, at 100 MHz. The 32
-chains hold 385 or 386 flops each, and may invert between flops, because the
-kit's scan flop has only an inverted output. MBIST starts by a configuration
-write and needs no test pins.
+Scan
+~~~~
+
+The 12,327 scan flops form 32 chains of 385 or 386 flops, between
+``scan_in[i]`` and ``scan_out[i]``. The first two flops of the reset
+synchronizer are not scanned. Scan runs at 100 MHz, as the ``scan_shift``
+constraints time it:
+
+1. Hold ``test_mode`` at 1 for the whole test. The clock gates then pass the
+   clock, the resets follow ``rst_n`` directly, and each memory collar passes
+   its registered write data to its read side. The logic behind a macro is
+   thus tested without the macro, which MBIST covers.
+2. Set ``scan_en`` to 1 and shift for 386 cycles, which loads the longest
+   chain. Keep ``rst_n`` static while you shift.
+3. Set ``scan_en`` to 0 and give one capture cycle. ``rst_n`` is a test input
+   like the others in this cycle.
+4. Set ``scan_en`` to 1 again and shift the response out while the next
+   pattern shifts in.
+
+Counted from the mean clock arrival at the registers, the inputs must be
+stable 40% of the period after the clock edge, and ``scan_out`` is valid 50%
+of the period after it. The kit's scan flop has only an inverted output, so
+each flop inverts the data that pass through it. A chain of 385 flops
+therefore delivers its input inverted at ``scan_out``, and one of 386 flops
+delivers it as it was. Chains 0 to 6 hold 386 flops and chains 7 to 31 hold
+385 (``make check-scan`` on the final netlist). Take the polarity of every
+flop from the netlist when you generate patterns.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST needs no test pins. It runs at 1.0 GHz with ``test_mode`` and
+``scan_en`` at 0, and is driven by configuration packets on the input link,
+each of one word with ``in_first`` and ``in_last`` high:
+
+1. Write ``CONTROL`` (address 0x01) with bit 0, ``mbist_start``, set. The
+   header holds type 0x03 in [7:0], the address in [23:16] and the data's low
+   half in [47:32].
+2. The start waits until the engine is idle and its queue empty. The run then
+   clears every anchored bit and tests the macros with March C-, in two
+   groups of ten, group A and then group B, each for 2,560 cycles.
+3. Read ``STATUS`` (address 0x02) with configuration reads (type 0x04, your
+   tag in [31:24]) until bit 2, ``mbist_done``, is 1. The read response
+   carries the value in [63:32]. Bit 3, ``mbist_fail``, is 1 if any macro
+   failed.
+4. Read ``MBIST_FAIL`` (address 0x05). Bit i is 1 for a failed macro, with
+   I0 to I12 at bits 0 to 12, D0 to D5 at bits 13 to 18 and W at bit 19.
+   ``MBIST_CYCLES`` (address 0x07) gives the length of the run.
+
+A run takes about 5,200 cycles, against 10,000 allowed, and the bench
+measured 5,132 to 5,139. While it runs, the block takes configuration
+packets but holds an anchor or delta header, and everything behind it, until
+MBIST is done. Send no anchor or delta before ``mbist_done``, so that your
+status reads are not held behind one. March C- overwrites the inverses, so
+send every sub-band's anchor again after the run.
+
+Estimates
+---------
+
+The fakeram macros have a typical Liberty only, which the sign-off reads at
+SS and at FF alike, with a 10% derate on their delays and checks. Every
+figure that rests on a macro's own timing or power is therefore an estimate:
+
+* The slack of every path into or out of a macro, in every mode and corner.
+  ``make check-macro-paths`` reports a worst slack of 147.4 ps into a macro
+  and 325.5 ps out of one at SS, against a margin of 50 ps.
+* The ``minimum_period`` arc of the Liberty views, as far as a macro path
+  sets it, and the macros' share of their clock tree arcs.
+* The insertion delay at the macros in section Clock, which rests on the
+  macros' typical clock pin capacitance.
+* The power and the IR drop in section Power, since the macros draw
+  153.1 mW of the 177.2 mW.
+
+The port arcs of the Liberty views do not pass through a macro, because
+every port is registered.
