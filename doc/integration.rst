@@ -158,14 +158,18 @@ rising edge after ``rst_n`` falls and the rest of the logic one edge later,
 and ``in_ready`` rises at the fourth edge after ``rst_n`` rises.
 
 Every reset behind the synchronizer is synchronous, and the synchronizer's
-first flop alone samples the pin. A shorter pulse therefore resets the whole
-block if one rising edge samples it low, and nothing at all if none does.
-The block never takes part of a reset. A pulse shorter than one period can
-fall between two edges, and one that covers a single edge can be lost to a
-metastable sample, so a short pulse gives no assured reset. A reset with
-``clk`` stopped does nothing. Macro contents survive a reset, but every
-anchored bit is cleared, so you must send each sub-band's anchor again before
-its deltas.
+first flop alone samples the pin. The port flops of ``in_ready`` and
+``out_valid`` are reset from the second flop and the rest of the logic from
+the third, so the port flops must still be held at the edge where the rest
+is reset. That takes two rising edges that sample ``rst_n`` low. A pulse that
+only one edge samples resets the logic, but the output port can then offer a
+word that was waiting before the reset (a read response, in simulation),
+although a reset must clear every packet in progress. A pulse shorter than
+one period can be missed altogether. The 4 cycles leave at least two edges that sample the
+pulse cleanly, whatever its phase. A reset with ``clk`` stopped does nothing.
+
+Macro contents survive a reset, but every anchored bit is cleared, so you
+must send each sub-band's anchor again before its deltas.
 
 Test
 ----

@@ -76,11 +76,31 @@ most likely because the M8 straps, which cross every M9 pin of their net,
 share the current between the pins and the feed points. Power was
 177.2 mW, as in sign-off.
 
+Short reset pulses
+------------------
+
+The notes' account of a reset shorter than 4 cycles was checked in the
+simulator on the RTL, with a testbench kept under
+``build/integration/reset_pulse`` and not committed. It sends two
+configuration reads with ``out_ready`` low, so one response waits behind the
+one on the port, and then pulls ``rst_n`` low for 1, 2 or 4 cycles. After a
+pulse of one cycle the waiting response came out, from the third edge after
+``rst_n`` rose, while 2 and 4 cycles left ``out_valid`` low:
+
+.. code-block:: text
+
+   1 cycle   edge 3 after release: out_valid 1 first 1 last 1 type 84 tag 5b in_ready 0
+   2 cycles  edge 3 after release: out_valid 0 first 0 last 0 type xx tag xx in_ready 0
+   4 cycles  edge 3 after release: out_valid 0 first 0 last 0 type xx tag xx in_ready 0
+
+With one sample the port flops leave reset at the edge where the rest of the
+logic is reset, so ``out_valid`` loads from the response queue as it was.
+The testbench is not part of the project's checks.
+
 Not checked
 -----------
 
 The feed points are ideal sources on M9, so the drop in the SoC's straps and
 in the V9 cuts at each crossing is not counted. Current density was not
 judged. The macros' power comes from their typical Liberty, so every drop
-above is an estimate. The behaviour of a reset pulse shorter than 4 cycles,
-which the notes derive from the RTL, was not simulated.
+above is an estimate.
