@@ -21,8 +21,13 @@ doc/pins.rst: $(DOC_LAYOUT)/ctu.def scripts/pin_table.py
 
 LATENCY_CORNERS := slow:SS fast:FF
 
+# Refuse parasitics that sign-off extracted from another layout
+SIGNOFF_DEF_HASH = python3 -c 'import json; print(json.load(open("$(DOC_SIGNOFF)/report.json"))["inputs"]["$(DOC_LAYOUT)/ctu.def"])'
+
 clock-latency:
 	@mkdir -p $(DOC_BUILD)
+	@test "$$(sha256sum < $(DOC_LAYOUT)/ctu.def | cut -d' ' -f1)" = "$$($(SIGNOFF_DEF_HASH))" \
+	    || { echo "clock-latency: $(DOC_SIGNOFF) was not run on the current $(DOC_LAYOUT)/ctu.def; run sign-off first"; exit 1; }
 	@for pair in $(LATENCY_CORNERS); do \
 	    corner=$${pair%%:*}; spef=$(DOC_SIGNOFF)/parasitics/$${pair##*:}.spef; \
 	    echo "clock-latency: $$corner from $$spef"; \
