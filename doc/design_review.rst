@@ -148,3 +148,12 @@ run ``ctu_signoff`` in the run records.
      - The first word of an anchor clears its anchored bit, which is set
        again only after exactly 36 tiles ending with ``in_last``.
      - bench run ``test=banks``
+   * - R19
+     - Placement draws the memory collars up to 95 um from their macros, so
+       that five collars share the channel of I3 and I4 and global routing
+       overflows at its mouth.
+     - minor
+     - Each collar is held in its macro's pin channel during global
+       placement. The grid's M6 straps end where the rows end, since the
+       macros take their supply from M4 through M5.
+     - run ``ctu_route``, closing section; sign-off grid and IR checks

@@ -455,8 +455,11 @@ Signals route on M1 to M7. The SoC reserves 32 of every 96 M7 tracks, that is
 2.048 um of every 6.144 um counted from the die's west edge, over the whole
 die, for its antenna-stream buses. These carry routing blockages, and the
 grid's via stacks avoid them. The power grid is M1 and M2 rails, M5 and M6
-straps, and M8 and M9 straps with the supply pins on M9. Macros join the grid
-through M5 over their M4 supply pins. For static IR drop each 256x128 macro
+straps, and M8 and M9 straps with the supply pins on M9. The M6 straps lie
+over the rows only, so that wires crossing a macro row keep all of M6.
+Macros join the grid through M5 over their M4 supply pins. Each collar is
+held in its macro's pin channel, and 12 um into the middle band, during
+global placement. For static IR drop each 256x128 macro
 counts 5 mW and the 256x32 1.5 mW while accessed, and the drop is at most 3%
 on each rail.
 

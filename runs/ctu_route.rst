@@ -66,3 +66,65 @@ shape on the reserved tracks (``final/reservation.rpt``: 2,861 um2 of M7,
 On extracted wires the routed layout had 45.9 ps of setup slack and 13.0 ps
 of hold slack in the flow's own timing, with no slew or capacitance
 violation, so the repair of the ECO stage had nothing to do.
+
+Closing the last overflow
+-------------------------
+
+The 5 edges of the run above lay at the mouth of the channel between I3 and
+I4, one track over on the vertical layers. The placed design showed why.
+Placement had drawn the collars of I0, I1 and I2 60 to 95 um east into that
+channel, and those of I7, I8, I11 and I12 as far towards the middle of the
+south row, so that five collars shared one channel and the buses from the
+macros of I0 to I2 ran along the lower edge of the north row to reach them:
+
+.. code-block:: text
+
+   collar   pin channel (um)   collar centre x (um), before   after
+   I0       90 to 108          202.6                           103.6
+   I1, I2   145 to 163         207.7, 210.7                    153.0, 157.3
+   I7, I8   125 to 143         211.4, 211.8                    134.3, 138.0
+   I11, I12 268 to 286         237.4, 237.8                    271.9, 274.8
+
+Three fixes came out of the congestion report, the placed design and the
+routing guides, each judged at global routing and then put into one run:
+
+* Collar regions. Each collar is held during global placement in an
+  inclusive region over its macro's channel and 12 um of the middle band,
+  and the regions are dropped before detailed placement, since the detailed
+  placer keeps every other cell out of a region.
+* M6 straps over the rows only. The macros take their supply from M4
+  through M5, so the grid's M6 straps over a macro and its keepout served
+  nothing, yet beside a strap pair a gcell kept 2 M6 tracks for the wires
+  that cross a macro row from its pins. The straps now end where the rows
+  end; 2,146 M5 to M6 vias went with them, and both supplies stay in one
+  piece.
+* A tenth of M4 held back instead of a quarter. The cells' pins are on M1,
+  so only M2 and M3 carry the access to them, and M4 holds just the macros'
+  pins, like the passing layers M5 to M7.
+
+==========================================  ================  ==================
+run (global routing, after its repair)      edges over        WNS at SS
+==========================================  ================  ==================
+before (run above)                          5                 34.5 ps (routed)
+collar regions alone                        19                14.1 ps
+M6 straps cut over the macros alone         24                38.1 ps
+collar regions and M6 straps                5                 25.8 ps
+and M4 at a tenth                           3                 27.2 ps
+and M6 cut back to the rows (final)         5                 24.5 ps
+==========================================  ================  ==================
+
+Every edge is one track over the adjusted capacity; none is short of
+tracks. The collar regions took the overflow out of the channel mouth, and
+each later fix moved the last few edges rather than removing them. In the
+final run the 5 edges lie in the middle band 3 to 6 um below the gap
+between I2 and I3 (x 180.7 um, y 140.8 to 144.2 um), on horizontal layers,
+where the middle band's M6 strap pairs, which the cells need, take part of
+each gcell. The placement moves by chaos with every change, and the
+figures between 3 and 5 edges are within that spread, so the final flow
+keeps all three fixes for their causes, and the row stays in
+``signoff/pending`` with this count.
+
+Detailed routing of the final run ended with no violation, 147,616 fillers,
+and 39.1 ps of setup and 8.9 ps of hold slack in the flow's own timing on
+extracted wires before the ECO stage (15.1 ps of hold after it). The GDS
+still has nothing on the reserved M7 tracks.
