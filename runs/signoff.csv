@@ -5,16 +5,16 @@ ctu,bench_latency_cycles,296
 ctu,bench_mbist_cycles,5132
 ctu,bench_sweep_cycles,22602
 ctu,bench_update_cycles,248
-ctu,cell_area_um2,10368.2
+ctu,cell_area_um2,10633.7
 ctu,core_area_um2,70570.3
 ctu,die_area_um2,71734.5
 ctu,excepted_endpoints,8
 ctu,exceptions,11
-ctu,hold_slack_ns,0.011424
+ctu,hold_slack_ns,0.014895
 ctu,max_delays_ns,1
 ctu,period_ns,1
-ctu,power_mw,177.203
-ctu,setup_slack_ns,0.051391
+ctu,power_mw,178.209
+ctu,setup_slack_ns,0.036082
 ctu,synth_cells,54763
-ctu,timed_endpoints,84906
-ctu,wire_length_um,957595
+ctu,timed_endpoints,84776
+ctu,wire_length_um,1.0787e+06
