@@ -3,18 +3,54 @@ Sign-off of the routed block
 
 These runs take the flow from the RTL to ``build/ctu/final/ctu.gds`` and run
 ``signoff run signoff/ctu.toml`` on it, in all three modes at SS, TT and FF.
-The last one passed every check:
+The last one, on the closure layout (flow of commit ``c540259``, the
+overflow fixes of run ``ctu_route``), passed every check and was made with
+``--record``; its figures are in ``runs/signoff.csv`` as of commit
+``fa5a170``:
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
    PASS  slack        54 of 54 items passed
    PASS  clocks       15 of 15 items passed
    PASS  electrical   19 of 19 items passed
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   PASS  record       21 of 21 items passed
-   SIGNOFF PASS ctu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ctu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The same layout had first been signed off without ``--record``, and every
+check passed but ``record``: cell area had grown 2.6% and wire length
+12.6% over the figures recorded for the layout before, beyond the check's
+2%. The outline goal (die area at most 71,735 um2) read 71,734 um2.
+
+==================================  ===================  ===================
+figure                              before closure       closure layout
+==================================  ===================  ===================
+worst setup slack, SS (func, mbist) 51.4 ps              36.1 ps
+worst hold slack, FF (every mode)   11.4 ps              14.9 ps
+scan_shift setup slack, SS          4.61 ns              4.97 ns
+clock slew at TT (limit 60 ps)      35.6 ps              35.2 ps
+port registers from the mean, SS    12.3 ps              13.9 ps
+IR drop, VDD / VSS (limit 3%)       1.87% / 1.28%        2.53% / 1.88%
+power                               177.2 mW             178.2 mW
+cell area                           10,368 um2           10,634 um2
+wire length                         0.958 m              1.079 m
+==================================  ===================  ===================
+
+The worst setup path now starts at ``out_ready``, whose 500 ps budget
+leaves the buffer tree to the 130 output registers 36 ps; before, it ran
+inside the solver. The IR drop rose because the M6 straps no longer join
+the M5 straps over the macros; its worst point is the weights macro W at
+the south edge, as before. Both stay within their limits.
+
+Earlier runs
+------------
+
+These runs signed off the layout before closure, whose flow is that of
+commit ``990624c``; the sections below tell what each fixed.
 
 ==================================  ===================  ===================  ===================
 figure                              timing only          first whole run      last whole run
@@ -95,23 +131,30 @@ The project's own checks
 ------------------------
 
 ``make signoff`` runs every check in ``SIGNOFF_CHECKS`` after the sign-off
-run. On the last layout ``check-scan``, ``check-xprop``, ``check-vt``,
-``check-m7`` and ``check-floorplan`` passed. ``check-macro-paths`` failed,
-and so does the target:
+run. On the closure layout every one passed, ``check-macro-paths`` with
+every macro timed in both directions:
 
 .. code-block:: text
 
-   FAIL  macros timed: 20 macros, 20 with paths in and 1 with paths out (sign-off's timing)
-   PASS  paths into macros: 2664 endpoints, worst 147.4 ps, 0 under 50 ps
-   PASS  paths out of macros: 1 endpoints, worst 325.5 ps, 0 under 50 ps
+   PASS  macros timed: 20 macros, 20 with paths in and 20 with paths out (OpenROAD on sign-off's database and SPEF)
+   PASS  paths into macros: 2664 endpoints, worst 109.3 ps, 0 under 50 ps
+         u_inv_store.anchor_data_q[80]$_DFFE_PP_/QN -> u_inv_store.g_bank[9].u_collar.g_wide.u_sram.u_macro/wd_in[80]
+   PASS  paths out of macros: worst 353.8 ps, 0 under 50 ps
+         u_inv_store.g_bank[2].u_collar.g_wide.u_sram.u_macro/rd_out[123] -> u_inv_store.g_bank[2].u_collar.bist_fail$_DFFE_PP_/D
+   PASS check-scan: 32 chains, 12327 flops, longest 386 (limit 500)
+   PASS check-xprop: cycles with an unknown control output after reset: RTL 0, netlist 0
+   PASS check-vt: SLVT 13.98% of 69722 logic cells (limit 25%)
+   PASS check-m7: 0 shapes on the reserved M7 tracks, 0 signal shapes above M7, 75387 routed nets
+   PASS check-views: 333 signal pins, 0 items failed
+   PASS check-scripts-fail: every check failed on each of its bad inputs
 
-The check reads the worst path of each endpoint from sign-off's timing and
-counts a macro as timed out only where such a path starts at it. Behind the
-100 ps clock lead the read paths keep over 300 ps of slack, so the worst path
-into a read register most likely starts at another register, and 19 macros
-look untimed. Sign-off's ``slack`` check covers every endpoint, the read
-registers among them, and passed. The miss is left to that check and stays
-a failure of the target until it is settled.
+Sign-off keeps one path an endpoint, and behind the 100 ps clock lead of
+the macros the worst path into a read register starts at another register,
+so the check times every macro path again in OpenROAD on sign-off's
+database and SPEF. In the first whole run of the layout before closure it
+read only sign-off's paths and found 19 macros without a path out; it has
+timed them itself since then. On that layout it gave 147.4 ps into and
+325.5 ps out of the macros (clean checkout of ``57df6f1``, below).
 
 From a clean checkout
 ---------------------
