@@ -29,9 +29,29 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_signoff`` (first)     sign-off         85.0 ps     0           11.5 ps    32        2 rules     37,782
 ``ctu_signoff`` (last)      sign-off, PASS   51.4 ps     0           11.4 ps    5         0           37,741
 ``ctu_signoff`` (clean)     sign-off, PASS   51.4 ps     0           11.4 ps    5         0           37,741
+``ctu_route`` (closure)     global route     24.5 ps     0           15.0 ps    5         --          37,933
+``ctu_route`` (closure)     route, ECO       39.0 ps     0           15.1 ps    5         0           37,933
+``ctu_signoff`` (closure)   sign-off, PASS   36.1 ps     0           14.9 ps    5         0           37,933
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
 about 51,000 cells of made-up logic, while the RTL was written. Its worst path
 ran from ``out_ready`` to ``in_ready`` through logic that the real top does
 not have.
+
+Records of checks that stand beside the runs:
+
+=======================  ==============================================================
+record                   what it holds
+=======================  ==============================================================
+``ctu_paths``            the worst paths of the signed-off layout in each mode, and the
+                         100 worst setup endpoints by unit
+``mbist_bits``           the MBIST runs that tie each ``MBIST_FAIL`` bit to its macro
+``equivalence``          the two registers that sign-off's RTL check leaves open, and
+                         their proof
+``handoff_views``        the hand-off views and the check of their pins, size and port
+                         arcs
+``integration``          clock insertion delay and IR drop at a wider feed, for the
+                         integration notes
+``own_checks``           the project's own checks and their bad inputs
+=======================  ==============================================================

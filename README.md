@@ -9,62 +9,78 @@ inverter anchors at DMRS symbols, and streams the updated inverses to the
 MU-MIMO detector. It is one flat ASAP7 block at 1.0 GHz: 54,763 cells and 20
 SRAM macros, with full scan and memory BIST.
 
-![routed layout](doc/ctu_final.png)
+![floorplan](doc/ctu_floorplan.png)
 
-The picture is the routed block (run `ctu_signoff`): 13 inverse banks, 6 delta
-banks and the weights macro in two rows, facing each other across the band
-that holds the lanes, the solver and the control.
+The picture is the signed-off block without its wires (run `ctu_signoff`,
+closure layout), drawn by `make floorplan_picture` from the final DEF: 13
+inverse banks (I0 to I12), 6 delta banks (D0 to D5) and the weights macro W
+in two rows, facing each other across the middle band that holds the lanes,
+the solver and the control, with each memory collar in its macro's pin
+channel. The input link's pins are on the west edge, the output link's on the
+east edge, and the clock, reset, strobe, test and scan pins on the south
+edge. The routed layout is in [doc/ctu_final.png](doc/ctu_final.png).
 
 Targets and results
 -------------------
 
-The sign-off figures come from the run `ctu_signoff` (last) in `runs/`, made
-on the RTL of commit `15833d1` and the flow of commit `990624c`; the bench
+The sign-off figures come from the run `ctu_signoff` (closure layout) in
+`runs/`, made on the RTL of commit `15833d1` and the flow of commit
+`c540259`, and recorded in `runs/signoff.csv` at commit `fa5a170`; the bench
 figures from the same RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, every mode, SS to FF | 1.0 GHz, 5% OCV | setup +51.4 ps at SS, hold +11.4 ps at FF | `ctu_signoff` |
-| scan shift | 100 MHz | setup +4.61 ns, hold +12.4 ps | `ctu_signoff` |
+| clock, every mode, SS to FF | 1.0 GHz, 5% OCV | setup +36.1 ps at SS, hold +14.9 ps at FF | `ctu_signoff` |
+| scan shift | 100 MHz | setup +4.97 ns, hold +14.9 ps | `ctu_signoff` |
 | update, four lanes | 260 cycles | 248 | bench `test=workload` |
 | latency, last factor word to last output word | 340 cycles | 296 | bench `test=workload` |
 | sweep of 91 sub-bands | 35,700 cycles | 22,602 | bench `test=workload` |
 | MBIST, March C- on 20 macros, 10 at once | 10,000 cycles | 5,132 | bench `test=mbist` |
-| macro path setup slack in `func` at SS | 50 ps | 147.4 ps into, 325.5 ps out of the macros | `check-macro-paths` |
-| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | `check-scan` |
-| cells | about 50,000 | 54,763, `LANES` = 4 | `synthesis` |
-| starting utilization, 4:3 core | 52% | core 306.8 x 230.0 um; 53.5% after routing | `check-floorplan` |
-| SLVT share | at most 25% | 12.7% | `check-vt` |
-| static IR drop | 3% per rail | 1.87% VDD, 1.28% VSS | `ctu_signoff` |
-| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `check-m7` |
+| per-macro MBIST pass/fail | one bit per macro | each of the 20 bits tied to its own macro | `mbist_bits` |
+| macro path setup slack in `func` at SS | 50 ps | 109.3 ps into, 353.8 ps out of the macros, all 20 timed | `ctu_signoff`, `check-macro-paths` |
+| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | `ctu_signoff`, `check-scan` |
+| cells | about 50,000 | 54,763 after synthesis, `LANES` = 4 | `synthesis` |
+| outline | die at most 71,735 um2 | 308.934 x 232.200 um, 71,734 um2 | `ctu_signoff` |
+| SLVT share | at most 25% | 13.98% | `ctu_signoff`, `check-vt` |
+| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | `ctu_signoff` |
+| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `ctu_signoff`, `check-m7` |
 | DRC, LVS | no error beyond a stock block's | none | `ctu_signoff` |
+| RTL to netlist | proved equal | all proved, two of them by the project's own proof | `ctu_signoff`, `equivalence` |
+| hand-off views | agree with the layout | port arcs within 1.9 ps of the flat netlist | `handoff_views` |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off function checks |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off function checks |
 
 Status
 ------
 
-The whole sign-off run gives **SIGNOFF PASS**, and the project's own checks
-pass, in a `make signoff` from a clean checkout of commit `57df6f1`. The RTL is frozen (Coastline-CTU specification, section RTL freeze).
-One requirement of the flow is open and stands in `signoff/pending`: global
-routing ends with 5 gcell edges one track over the router's adjusted
-capacity, though detailed routing is clean.
+RELEASE_STATUS
+
+Open, and listed in `signoff/pending`: global routing ends with 5 gcell
+edges one track over the router's adjusted capacity, in the middle band below
+the gap between I2 and I3, though none is short of tracks and detailed
+routing is clean. Three fixes of its causes moved the last edges without
+removing them (run `ctu_route`, closing section).
 
 Known limits of what was checked:
 
 - The IR drop assumes that the SoC feeds every M9 pin along its length (five
-  points a pin, 46 um apart); with one point a pin it was 7.1% and 9.0%.
-  `doc/integration.rst` says what the SoC must provide.
-- The macros' Liberty is typical only, so every macro path figure is an
-  estimate, derated by 10%.
+  points a pin, 46 um apart). `doc/integration.rst` says what the SoC must
+  build, and what the drop is with the feed points twice as far apart.
+- The macros' Liberty is typical only, so every macro path figure, and every
+  arc of the block's timing views that passes a macro, is an estimate.
 - Sign-off's DRC deck ran on 149 of the die's 744 windows, its sampling for a
   die of this size.
-- Two of 32,693 compare points of the RTL-to-netlist check rest on 20,000
-  random cycles, not a proof.
+- Sign-off's RTL check left two registers (`u_solver.sum1[1][1]` and
+  `[2][1]`) to 20,000 random cycles; the project's own proof
+  (`make equivalence-points`) proves both next states equal to the RTL, with
+  `scan_en` and `test_mode` at 0 (`runs/equivalence.rst`).
 - The one surviving mutant (a reset value in the sequencer) is shown by the
   project's own proof to change no output.
-- The bench checks `MBIST_FAIL` bit by bit for two macros (I7, D2) and as
-  groups for the rest; the saturation of the 16-bit counters is not reached.
+- The bench injects a stuck data bit per macro only; address and control
+  faults of a macro are not injected, and the saturation of the 16-bit
+  counters is not reached.
+- The worst setup path starts at `out_ready`, whose budget leaves 36 ps; the
+  SoC's own timing of that port sets the real margin.
 
 Using it
 --------
@@ -74,14 +90,19 @@ Using it
 | `make ci` | the landing checks; this is the test command, and `.ci/run` calls it |
 | `make place` | synthesis to a placed, scan-stitched layout under `build/ctu/` |
 | `make signoff` | the flow to GDS and the whole sign-off run, then the project's own checks |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
+| `make handoff` | the hand-off folder `build/ctu/handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, the scan chain and macro test tables and a manifest |
+| `make check-views` | the hand-off views against each other and the port arcs of the Liberty views against the flat netlist |
+| `make paths` | the worst paths of the signed-off layout by unit, after `make signoff` |
+| `make floorplan_picture` | `doc/ctu_floorplan.png` from the final DEF |
+| `make pins`, `make clock-latency`, `make ir-wide` | the pin table, clock insertion delay and IR drop at a wider feed of the integration notes |
 | `make formal` | the formal check of the inverse store path |
+| `make equivalence-points` | the proof of the two registers that sign-off's RTL check leaves to random cycles |
 
 `make ci` runs the sign-off command's function checks (bench, coverage,
 mutants), the flow through detailed placement with its stage checks, the
 equivalence check of the placed netlist against the RTL, sign-off's early
-checks on the placed layout, the floorplan check, each own check on its bad
-input, and the formal proofs.
+checks on the placed layout, the register proof on the placed netlist, the
+floorplan check, each own check on its bad input, and the formal proofs.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the four team tools that `tools/README.rst` names with their versions and
@@ -97,4 +118,8 @@ Documents
 - `doc/integration.rst`: views, outline, power and boundary timing for the SoC.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `tb/README.rst`, `formal/README.rst`: the testbench and the formal check.
-- `runs/index.rst`: the table of runs and their records.
+- `runs/index.rst`: the table of runs and their records, among them
+  `ctu_signoff` (sign-off), `ctu_paths` (worst paths), `mbist_bits`
+  (per-macro MBIST pass/fail), `equivalence` (the register proof),
+  `handoff_views` (the view check) and `integration` (clock latency and IR
+  drop for the SoC).
