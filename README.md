@@ -53,7 +53,9 @@ figures from the same RTL.
 Status
 ------
 
-RELEASE_STATUS
+The whole sign-off run on the closure layout gives **SIGNOFF PASS**, and the
+project's own checks pass (run `ctu_signoff`, closure layout). The RTL is
+frozen (Coastline-CTU specification, section RTL freeze).
 
 Open, and listed in `signoff/pending`: global routing ends with 5 gcell
 edges one track over the router's adjusted capacity, in the middle band below
