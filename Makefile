@@ -257,6 +257,7 @@ final_picture: final
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk
+include doc/doc.mk
 
 # Sign-off of the layout built from scratch, then the project's own checks;
 # every one runs, and any that fails fails the target
