@@ -8,9 +8,9 @@ which carries four of them, one per carrier. It is a flat ASAP7 block of
 it. The ports, packets and registers are in the interface specification
 (Coastline-CTU interface specification).
 
-The figures come from the layout and sign-off of run ``ctu_signoff`` (final
-DEF with SHA-256 ``db99a835...``). Those of sections Clock and Power were
-measured on that layout in run ``integration``. The make target named with
+The figures come from the layout built at commit ``3f6ec5e`` and its
+sign-off (final DEF with SHA-256 ``ff4ce5b4...``). Those of sections Clock
+and Power were measured on that layout in run ``integration``. The make target named with
 each table makes it again after the layout is rebuilt.
 
 Views
@@ -76,15 +76,15 @@ early and the late arrival, as the port budgets take it.
 ======  =========  =======  ========  =========  ========
 corner  sinks      count    min (ps)  mean (ps)  max (ps)
 ======  =========  =======  ========  =========  ========
-SS      registers  9,865    356.0     365.3      376.4
-SS      macros     20       239.5     244.2      249.8
-FF      registers  9,865    220.9     229.1      240.7
-FF      macros     20       148.4     154.1      159.8
+SS      registers  9,865    338.1     349.6      367.2
+SS      macros     20       233.3     237.7      241.8
+FF      registers  9,865    205.7     216.3      231.7
+FF      macros     20       148.4     152.3      156.1
 ======  =========  =======  ========  =========  ========
 
 ``make clock-latency`` measures it again, one corner a session, and writes
 ``build/integration/clock_latency.tsv``. The macros are clocked on a branch of
-their own, 121 ps ahead of the registers at SS and 75 ps at FF, which gives
+their own, 112 ps ahead of the registers at SS and 64 ps at FF, which gives
 the read paths time. You need not balance to them. The 2,464 bypass
 registers of the memory collars are not counted, because their clock gate is
 shut outside ``test_mode``. In ``scan_shift`` they are clocked by the same
@@ -92,9 +92,9 @@ tree.
 
 The Liberty views also carry the tree, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk``. Use the table to balance your tree,
-not these arcs. At SS the latest arrival in them is 344 to 365 ps over their
-input slews, below the 376 ps of the table, and the difference has not been
-explained yet.
+not these arcs. At SS their latest arrival is 337 to 358 ps over their input
+slews, 9 to 30 ps below the largest of the table, and the cause has not been
+found.
 
 Power
 -----
@@ -108,15 +108,15 @@ on Pad, and connect every M9 pin of the block where it crosses a strap of its
 own net.
 
 The block's static IR drop was computed with each M9 pin fed at points along
-its length, which stand for the crossings of your Pad straps, at 177.2 mW
+its length, which stand for the crossings of your Pad straps, at 178.2 mW
 from the workload's busy window:
 
 ================================  ============  ==========  ==========
 feed of each M9 pin               strap pitch   VDD drop    VSS drop
 ================================  ============  ==========  ==========
-five points (sign-off)            46 um         1.87%       1.28%
-three points                      92 um         2.33%       1.70%
-one point in the middle           one pair      7.47%       9.46%
+five points (sign-off)            46 um         2.53%       1.88%
+three points                      92 um         2.84%       2.03%
+one point in the middle           one pair      8.59%       10.61%
 ================================  ============  ==========  ==========
 
 ``make ir-wide`` gives the second row, and ``make ir-wide FEED_SPACING=5
@@ -133,9 +133,9 @@ apart. Pad also asks for 20% to 80% metal in every 100 um window, which
 straps at this pitch do not reach alone.
 
 At twice the pitch, with pairs at y = 24.1, 116.1 and 208.1 um only, the
-drop still meets the 3%, and is worst on VDD at the south edge. Sign-off
-assumes a pitch of 46 um, and 92 um is the widest pitch that has been shown
-to hold.
+drop still meets the 3%, though with little to spare on VDD. At either pitch
+it is worst at the weights macro W, near the south edge. Sign-off assumes a
+pitch of 46 um, and 92 um is the widest pitch that has been shown to hold.
 
 Timing at the boundary
 ----------------------
@@ -237,15 +237,15 @@ The fakeram macros have a typical Liberty only, which the sign-off reads at
 SS and at FF alike, with a 10% derate on their delays and checks. Every
 figure that rests on a macro's own timing or power is therefore an estimate:
 
-* The slack of every path into or out of a macro, in every mode and corner.
-  ``make check-macro-paths`` reports a worst slack of 147.4 ps into a macro
-  and 325.5 ps out of one at SS, against a margin of 50 ps.
+* The slack of every path into or out of a macro, in every mode and corner,
+  and the worst of them that ``make check-macro-paths`` reports against a
+  margin of 50 ps.
 * The ``minimum_period`` arc of the Liberty views, as far as a macro path
   sets it, and the macros' share of their clock tree arcs.
 * The insertion delay at the macros in section Clock, which rests on the
   macros' typical clock pin capacitance.
 * The power and the IR drop in section Power, since the macros draw
-  153.1 mW of the 177.2 mW.
+  153.1 mW of the 178.2 mW.
 
 The port arcs of the Liberty views do not pass through a macro, because
 every port is registered.
