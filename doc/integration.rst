@@ -10,8 +10,8 @@ it. The ports, packets and registers are in the interface specification
 
 The figures come from the layout built at commit ``3f6ec5e`` and its
 sign-off (final DEF with SHA-256 ``ff4ce5b4...``). Those of sections Clock
-and Power were measured on that layout in run ``integration``. The make target named with
-each table makes it again after the layout is rebuilt.
+and Power were measured on that layout in run ``integration``. The make
+target named with each table makes it again after the layout is rebuilt.
 
 Views
 -----
@@ -82,7 +82,8 @@ FF      registers  9,865    205.7     216.3      231.7
 FF      macros     20       148.4     152.3      156.1
 ======  =========  =======  ========  =========  ========
 
-``make clock-latency`` measures it again, one corner a session, and writes
+``make clock-latency`` measures it again, one corner a session, once
+sign-off has run on the same layout, and writes
 ``build/integration/clock_latency.tsv``. The macros are clocked on a branch of
 their own, 112 ps ahead of the registers at SS and 64 ps at FF, which gives
 the read paths time. You need not balance to them. The 2,464 bypass
@@ -165,8 +166,9 @@ is reset. That takes two rising edges that sample ``rst_n`` low. A pulse that
 only one edge samples resets the logic, but the output port can then offer a
 word that was waiting before the reset (a read response, in simulation),
 although a reset must clear every packet in progress. A pulse shorter than
-one period can be missed altogether. The 4 cycles leave at least two edges that sample the
-pulse cleanly, whatever its phase. A reset with ``clk`` stopped does nothing.
+one period can be missed altogether. The 4 cycles leave at least two edges
+that sample the pulse cleanly, whatever its phase. A reset with ``clk``
+stopped does nothing.
 
 Macro contents survive a reset, but every anchored bit is cleared, so you
 must send each sub-band's anchor again before its deltas.
