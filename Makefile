@@ -40,6 +40,9 @@ CORNER_SETUP := flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/layers.tcl
 
 all: place picture timing
 
+# The included makefiles define targets first, so name the default
+.DEFAULT_GOAL := all
+
 # Synthesis
 
 synth:
