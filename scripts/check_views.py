@@ -94,7 +94,13 @@ def read_liberty(path):
             raise ValueError(f"{path}: bus {bus} lists none of its bits")
     supplies = {pin: re.search(r"\bpg_type\s*:\s*(\w+)", pin_body).group(1)
                 for pin, pin_body in groups(body, "pg_pin")}
-    return name, pins, supplies
+
+    # Pins that a timing arc starts or ends at
+    timed = set(re.findall(r'\brelated_pin\s*:\s*"?([^";]+?)"?\s*;', body))
+    for pin, pin_body in groups(body, "pin"):
+        if re.search(r"\btiming\s*\(", pin_body):
+            timed.add(pin)
+    return name, pins, supplies, timed
 
 
 def read_die(path):
@@ -171,7 +177,7 @@ def run_timer(checker, args, corner, view, environment):
     return arcs, log
 
 
-def compare_timing(checker, args, corner, flat, model):
+def compare_timing(checker, args, corner, flat, model, timed):
     name = f"port arcs {CORNERS[corner]}"
     if flat is None or model is None:
         logs = " and ".join(log for arcs, log in (flat, model) if arcs is None)
@@ -182,11 +188,10 @@ def compare_timing(checker, args, corner, flat, model):
     # its bound into the synchronizer
     for port in args.async_ports:
         bound = {key: value for key, value in flat.items() if key[0] == port}
-        # A path that ends on the view's own pin is the wrapper's wire, not an arc
-        modelled = sorted(key[1] for key, value in model.items() if key[0] == port and value[1] != f"u_ctu/{port}")
+        modelled = port in timed
         detail = (", ".join(f"flat {key[1]} {value[0]:.1f} ps slack to {value[1]}" for key, value in sorted(bound.items()))
                   or "no arc in the flat netlist")
-        detail += "; Liberty view " + (f"has arcs {', '.join(modelled)}" if modelled else "has no arc, as asynchronous")
+        detail += "; the Liberty view " + ("has timing arcs on it" if modelled else "has no arc on it, as asynchronous")
         checker.item(f"asynchronous {port} {CORNERS[corner]}",
                      bool(bound) and all(value[0] >= 0 for value in bound.values()) and not modelled, detail)
         flat = {key: value for key, value in flat.items() if key[0] != port}
@@ -249,10 +254,12 @@ def main():
     netlist_ports = read_netlist_ports(args.netlist, macro)
     views = {"LEF": lef_pins, "netlist": netlist_ports}
     cells = {}
+    arcs = {}
     for corner, path in libraries.items():
-        cell, pins, supplies = read_liberty(path)
+        cell, pins, supplies, timed = read_liberty(path)
         views[f"Liberty {CORNERS[corner]}"] = pins
         cells[corner] = (cell, supplies)
+        arcs[corner] = timed
 
     checker.item("cells", all(cell == macro for cell, _ in cells.values()),
                  f"LEF macro {macro}, netlist module {macro}, Liberty cells "
@@ -282,7 +289,7 @@ def main():
         if flat[0] is not None:
             model = run_timer(checker, args, corner, "model",
                               {"NETLIST": wrapper, "LIBERTY": libraries[corner], "ABSTRACT": args.lef})
-        compare_timing(checker, args, corner, flat, model)
+        compare_timing(checker, args, corner, flat, model, arcs[corner])
 
     checker.finish(f"{len(lef_pins)} signal pins, {len(checker.failures)} items failed")
 
