@@ -32,7 +32,7 @@ run ``ctu_signoff`` in the run records.
      - ``scan_shift`` holds only ``test_mode`` and times ``scan_en`` as an
        input at 40% of 10 ns.
      - sign-off timing, sdc and constrained checks in ``scan_shift``
-       (run ``ctu_signoff``: setup +4.61 ns, hold +12 ps)
+       (run ``ctu_signoff``, closure layout: setup +4.60 ns, hold +14.9 ps)
    * - R3
      - ``rst_n`` falls 300 ps before an edge with a transfer on the input;
        ``in_ready`` stays high through it and the resetting ingress drops a

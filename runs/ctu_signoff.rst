@@ -31,7 +31,7 @@ figure                              before closure       closure layout
 ==================================  ===================  ===================
 worst setup slack, SS (func, mbist) 51.4 ps              36.1 ps
 worst hold slack, FF (every mode)   11.4 ps              14.9 ps
-scan_shift setup slack, SS          4.61 ns              4.97 ns
+scan_shift setup slack, SS          4.61 ns              4.60 ns
 clock slew at TT (limit 60 ps)      35.6 ps              35.2 ps
 port registers from the mean, SS    12.3 ps              13.9 ps
 IR drop, VDD / VSS (limit 3%)       1.87% / 1.28%        2.53% / 1.88%

@@ -31,7 +31,7 @@ figures from the same RTL.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, every mode, SS to FF | 1.0 GHz, 5% OCV | setup +36.1 ps at SS, hold +14.9 ps at FF | `ctu_signoff` |
-| scan shift | 100 MHz | setup +4.97 ns, hold +14.9 ps | `ctu_signoff` |
+| scan shift | 100 MHz | setup +4.60 ns (to `scan_out`), hold +14.9 ps | `ctu_signoff` |
 | update, four lanes | 260 cycles | 248 | bench `test=workload` |
 | latency, last factor word to last output word | 340 cycles | 296 | bench `test=workload` |
 | sweep of 91 sub-bands | 35,700 cycles | 22,602 | bench `test=workload` |
