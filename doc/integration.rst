@@ -29,13 +29,31 @@ timing               ``ctu_slow.lib`` (SS, 0.63 V, 100 C) and ``ctu_fast.lib`` (
 netlist              ``ctu.v``, with scan chains stitched
 parasitics           ``ctu_slow.spef``, ``ctu_fast.spef``; the kit has one set of extraction
                      rules, so both are the same
-constraints          ``ctu_func.sdc``, ``ctu_scan_shift.sdc``, ``ctu_mbist.sdc``
-scan chains          ``build/ctu/stitch/chains.tsv``, the order of the flops in each chain
-MBIST groups         the specification, section Memory BIST
+constraints          ``ctu_func.sdc``, ``ctu_scan_shift.sdc``, ``ctu_mbist.sdc``, as timed
+                     on the routed layout
+scan chains          ``scan_chains.tsv``: chain, ``scan_in`` and ``scan_out`` pins,
+                     position, flop instance, and whether the bit is inverted there
+MBIST groups         ``macros.tsv``: macro instance, bank, MBIST group, ``MBIST_FAIL``
+                     bit, and its place and orientation
+manifest             ``manifest.tsv``: each file, the commit and stage it came from, and
+                     what it is for
 ==================== ===================================================================
 
-The largest difference of any port arc between the Liberty views and the
-flat netlist with its parasitics is (open) at SS and (open) at FF.
+``make check-views`` reads these views and fails where they disagree: the
+pins of the LEF, the netlist and the Liberty views, the LEF's size against
+the die, and the port arcs of each Liberty view against the flat netlist
+with its SPEF, at the same constraints. ``rst_n`` is asynchronous, so the
+timing views carry no arc on it; the flat netlist bounds it to 1,000 ps into
+its synchronizer.
+
+Against the flat netlist with its parasitics, every port arc of the Liberty
+views agrees within 2.9 ps at SS and 3.1 ps at FF, against a bound of 10 ps;
+the largest at both corners is the input hold arc of ``scan_in[1]`` (run
+``handoff_views``). The views' setup and hold checks include the block's 5%
+derates, and their delay arcs do not, so derate the delay arcs by your own
+OCV derates as for any cell. ``rst_n`` has no arc in the views, and the
+netlist meets its 1,000 ps bound into the synchronizer with 797.4 ps to spare
+at SS and 905.4 ps at FF.
 
 Outline and pins
 ----------------
