@@ -46,7 +46,7 @@ figures from the same RTL.
 | M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `ctu_signoff`, `check-m7` |
 | DRC, LVS | no error beyond a stock block's | none | `ctu_signoff` |
 | RTL to netlist | proved equal | all proved, two of them by the project's own proof | `ctu_signoff`, `equivalence` |
-| hand-off views | agree with the layout | port arcs within 1.9 ps of the flat netlist | `handoff_views` |
+| hand-off views | agree with the layout | pins and size equal; port arcs within 2.9 ps at SS, 3.1 ps at FF of the flat netlist | `handoff_views` |
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off function checks |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off function checks |
 
