@@ -81,6 +81,10 @@ Known limits of what was checked:
 - The bench injects a stuck data bit per macro only; address and control
   faults of a macro are not injected, and the saturation of the 16-bit
   counters is not reached.
+- A reset pulse that only one clock edge samples resets the logic but can
+  leave a read response that was waiting to be sent after it (seen in a
+  simulation of the RTL, not in the bench); the integration notes ask for
+  `rst_n` low for at least 4 cycles.
 - The worst setup path starts at `out_ready`, whose budget leaves 36 ps; the
   SoC's own timing of that port sets the real margin.
 
