@@ -32,6 +32,7 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_route`` (closure)     global route     24.5 ps     0           15.0 ps    5         --          37,933
 ``ctu_route`` (closure)     route, ECO       39.0 ps     0           15.1 ps    5         0           37,933
 ``ctu_signoff`` (closure)   sign-off, PASS   36.1 ps     0           14.9 ps    5         0           37,933
+``release_1_0``             release, PASS    36.1 ps     0           14.9 ps    5         0           37,933
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and

@@ -53,9 +53,18 @@ figures from the same RTL.
 Status
 ------
 
-The whole sign-off run on the closure layout gives **SIGNOFF PASS**, and the
-project's own checks pass (run `ctu_signoff`, closure layout). The RTL is
-frozen (Coastline-CTU specification, section RTL freeze).
+**Release 1.0** is the layout of commit `a6f52a5`. From a fresh clone of that
+commit, `make signoff` rebuilt the layout from the RTL and gave **SIGNOFF
+PASS** with every own check passing, `make handoff` wrote the hand-off
+folder, and `signoff run signoff/ctu.toml --release` gave SIGNOFF PASS on the
+same layout, with the figures of the table above (run `release_1_0`). The RTL
+is frozen (Coastline-CTU specification, section RTL freeze).
+
+Closed in this release: the sign-off of the closure layout with the outline
+goal, the worst paths of every mode (`ctu_paths`), per-macro MBIST pass/fail
+(`mbist_bits`), the proof of the two registers that sign-off's RTL check left
+open (`equivalence`), the hand-off folder with its view check
+(`handoff_views`) and the integration notes.
 
 Open, and listed in `signoff/pending`: global routing ends with 5 gcell
 edges one track over the router's adjusted capacity, in the middle band below
