@@ -75,8 +75,9 @@ removing them (run `ctu_route`, closing section).
 Known limits of what was checked:
 
 - The IR drop assumes that the SoC feeds every M9 pin along its length (five
-  points a pin, 46 um apart). `doc/integration.rst` says what the SoC must
-  build, and what the drop is with the feed points twice as far apart.
+  points a pin, 46 um apart). The integration notes (section Power) say what
+  the SoC must build, and give 2.84% and 2.03% with the feed points twice as
+  far apart.
 - The macros' Liberty is typical only, so every macro path figure, and every
   arc of the block's timing views that passes a macro, is an estimate.
 - Sign-off's DRC deck ran on 149 of the die's 744 windows, its sampling for a
@@ -84,7 +85,7 @@ Known limits of what was checked:
 - Sign-off's RTL check left two registers (`u_solver.sum1[1][1]` and
   `[2][1]`) to 20,000 random cycles; the project's own proof
   (`make equivalence-points`) proves both next states equal to the RTL, with
-  `scan_en` and `test_mode` at 0 (`runs/equivalence.rst`).
+  `scan_en` and `test_mode` at 0 (run record `equivalence`).
 - The one surviving mutant (a reset value in the sequencer) is shown by the
   project's own proof to change no output.
 - The bench injects a stuck data bit per macro only; address and control
