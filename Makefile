@@ -261,6 +261,7 @@ include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk
 include doc/doc.mk
+include eco/eco.mk
 
 # Sign-off of the layout built from scratch, then the project's own checks;
 # every one runs, and any that fails fails the target
