@@ -10,6 +10,9 @@ VIEWER := openroad -no_splash -exit
 # steps of the layout scripts that use the place-and-route tool's own commands
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
+# steps of the functional ECO that use the tool's own commands
+export ECO_HOOKS := tools/eco_hooks.tcl
+
 # synthesis script, driven by the SYNTH_* variables of the caller
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
