@@ -118,3 +118,32 @@ sources.VSS = [
     ["M9", 294.68, 24.107], ["M9", 294.68, 70.178], ["M9", 294.68, 116.25], ["M9", 294.68, 162.322], ["M9", 294.68, 208.393],
     ["M9", 305.48, 24.107], ["M9", 305.48, 70.178], ["M9", 305.48, 116.25], ["M9", 305.48, 162.322], ["M9", 305.48, 208.393],
 ]
+
+# Release 1.1 changes release 1.0's routed layout by one gate beside the reset
+# synchronizer. Sign-off leaves fill and decap cells out of the comparison:
+# FILLER_342_2194, 2216, 2238, 2252 and 2258 (row 342, x = 119.5 to 123.1 um)
+# were taken out to make room for the gate and the gap filled again.
+[frozen]
+start = "build/ctu/final/ctu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The ECO's own bounds: one new gate, its two input nets and its output net
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
