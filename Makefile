@@ -250,12 +250,18 @@ gds: final
 	        && python3 flow/check_reservation.py $(FINAL)/ctu.gds --report $(FINAL)/reservation.rpt \
 	            >> $(FINAL)/gds.log 2>&1"
 
+# Reduce the viewer's full-colour picture to 16 colours to keep the copy in
+# doc/ under 1 MB
+
 final_picture: final
 	@$(STAGE) $(FINAL)/picture \
-	    --inputs $(FINAL)/ctu.def flow/picture.tcl \
+	    --inputs $(FINAL)/ctu.def flow/picture.tcl flow/picture_palette.py \
 	    --outputs $(FINAL)/ctu_final.png \
-	    -- "env DEF=$(FINAL)/ctu.def IMAGE=$(FINAL)/ctu_final.png \
-	        $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1"
+	    -- "env DEF=$(FINAL)/ctu.def IMAGE=$(FINAL)/ctu_final_rgb.png \
+	        $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
+	        && python3 flow/picture_palette.py $(FINAL)/ctu_final_rgb.png --def $(FINAL)/ctu.def \
+	            --colours 16 --limit 1000000 --out $(FINAL)/ctu_final.png >> $(FINAL)/picture.log 2>&1 \
+	        && rm $(FINAL)/ctu_final_rgb.png"
 
 include flow/handoff.mk
 include flow/paths.mk
