@@ -263,16 +263,17 @@ final_picture: final
 	            --colours 16 --limit 1000000 --out $(FINAL)/ctu_final.png >> $(FINAL)/picture.log 2>&1 \
 	        && rm $(FINAL)/ctu_final_rgb.png"
 
+include eco/eco.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk
 include doc/doc.mk
-include eco/eco.mk
 
-# Sign-off of the layout built from scratch, then the project's own checks;
-# every one runs, and any that fails fails the target
+# Sign-off of release 1.0's layout built from scratch, with the project's own
+# checks, then that of the ECO'd layout of release 1.1 with its own; every
+# one runs, and any that fails fails the target
 
-signoff: gds final_picture
+signoff: gds final_picture eco-gds eco-picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "sign-off: signoff run signoff/ctu.toml, log in $(SIGNOFF_OUT).log"
 	@status=0; \
@@ -282,6 +283,7 @@ signoff: gds final_picture
 	    echo "sign-off: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "sign-off: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 picture: place

@@ -7,7 +7,7 @@
 ECO_BUILD := build/ctu_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-ECO_COPIED := $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+ECO_COPIED := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
 .PHONY: eco-sources
 
@@ -16,8 +16,8 @@ eco-sources:
 	@$(STAGE) $(ECO_SRC)/sources \
 	    --inputs $(ECO_COPIED) $(ECO_PATCHES) \
 	    --outputs $(ECO_SRC)/rtl/ctu_reset_sync.sv $(ECO_SRC)/tb/ctu_tb.sv \
-	    -- "rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model && mkdir -p $(ECO_SRC) \
-	        && cp -r rtl tb model $(ECO_SRC)/ \
+	    -- "rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json && mkdir -p $(ECO_SRC) \
+	        && cp -r design.json rtl tb model $(ECO_SRC)/ \
 	        && for p in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < \$$p || exit 1; done \
 	        > $(ECO_SRC)/sources.log 2>&1"
 
@@ -72,3 +72,52 @@ eco-gds: eco-final
 	            --lef $(PLATFORM_LEFS) --gds $(PLATFORM_GDS) --out $(ECO_FINAL)/ctu.gds > $(ECO_FINAL)/gds.log 2>&1 \
 	        && python3 flow/check_reservation.py $(ECO_FINAL)/ctu.gds --report $(ECO_FINAL)/reservation.rpt \
 	            >> $(ECO_FINAL)/gds.log 2>&1"
+
+# The 1.1 bench on the 1.0 RTL, which it must fail: its short resets let a
+# response that waited before the reset leave the output port
+
+ECO_FROZEN_OUT := build/signoff/ctu_eco-frozen
+
+.PHONY: eco-bench-frozen eco-signoff
+
+eco-bench-frozen: eco-sources
+	@mkdir -p $(dir $(ECO_FROZEN_OUT))
+	@signoff run signoff/ctu_eco.toml --only design,bench -D rtl=frozen --out $(ECO_FROZEN_OUT) \
+	    > $(ECO_FROZEN_OUT).log 2>&1; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(ECO_FROZEN_OUT).log; \
+	grep -rh "BENCH FAIL" $(ECO_FROZEN_OUT) | sort -u | head -n 20; \
+	grep -q "^PASS  design" $(ECO_FROZEN_OUT).log && grep -q "^FAIL  bench" $(ECO_FROZEN_OUT).log \
+	    || { echo "FAIL eco-bench-frozen: the 1.1 bench did not fail on the 1.0 RTL"; exit 1; }; \
+	echo "PASS eco-bench-frozen: the 1.1 bench fails on the 1.0 RTL, as it must"
+
+# Sign-off of the ECO'd layout, then the project's own checks on it. The scan
+# chains are those of release 1.0, which the ECO keeps.
+
+ECO_SIGNOFF_OUT := build/signoff/ctu_eco
+ECO_CHECK_VARS := CHECK_DEF=$(ECO_FINAL)/ctu.def CHECK_NETLIST=$(ECO_FINAL)/ctu.v \
+    CHECK_DESIGN=eco/design_patched.json SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=build/checks-eco \
+    POINTS_NETLIST=$(ECO_FINAL)/ctu.v POINTS_DESIGN=$(ECO_SRC)/design.json POINTS_BUILD=build/equiv-points-eco
+ECO_CHECKS := eco-bench-frozen check-scan check-xprop check-macro-paths check-vt check-m7 equivalence-points
+
+eco-signoff: eco-gds eco-picture
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	@echo "sign-off: signoff run signoff/ctu_eco.toml, log in $(ECO_SIGNOFF_OUT).log"
+	@status=0; \
+	signoff run signoff/ctu_eco.toml --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E "^(FAIL|SIGNOFF)" $(ECO_SIGNOFF_OUT).log; \
+	for check in $(ECO_CHECKS); do \
+	    echo "sign-off of the ECO: make $$check"; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || { echo "sign-off: $$check failed on the ECO"; status=1; }; \
+	done; \
+	exit $$status
+
+# Picture of the ECO'd layout, for the README
+eco-picture: eco-final
+	@$(STAGE) $(ECO_FINAL)/picture \
+	    --inputs $(ECO_FINAL)/ctu.def flow/picture.tcl flow/picture_palette.py \
+	    --outputs $(ECO_FINAL)/ctu_final.png \
+	    -- "env DEF=$(ECO_FINAL)/ctu.def IMAGE=$(ECO_FINAL)/ctu_final_rgb.png \
+	        $(VIEWER) flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+	        && python3 flow/picture_palette.py $(ECO_FINAL)/ctu_final_rgb.png --def $(ECO_FINAL)/ctu.def \
+	            --colours 16 --limit 1000000 --out $(ECO_FINAL)/ctu_final.png >> $(ECO_FINAL)/picture.log 2>&1 \
+	        && rm $(ECO_FINAL)/ctu_final_rgb.png"

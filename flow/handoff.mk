@@ -1,7 +1,10 @@
 # Hand-off views for chip integration
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK := build/handoff-work
+# Release 1.1: the views come from the ECO'd layout, whose scan chains are
+# those of release 1.0
+HANDOFF_FINAL := $(ECO_FINAL)
+HANDOFF := $(ECO_BUILD)/handoff
+HANDOFF_WORK := $(ECO_BUILD)/handoff-work
 HANDOFF_CORNERS := slow fast
 # Asynchronous inputs, which the timing views carry without an arc
 ASYNC_PORTS := rst_n
@@ -20,33 +23,33 @@ SIGNOFF_CHECKS += check-views check-views-fail
 # timing view of each corner in a session of its own, the GDS, the tables
 # and the manifest; logs and stage stamps stay in the work folder
 
-handoff: gds
+handoff: eco-gds
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@$(STAGE) $(HANDOFF_WORK)/views \
-	    --inputs $(FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
+	    --inputs $(HANDOFF_FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
 	    --outputs $(HANDOFF)/ctu.lef $(HANDOFF)/ctu.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-	    -- "env INPUT_DB=$(FINAL)/ctu.odb HANDOFF_DIR=$(HANDOFF) MODE_SDCS='$(MODE_SDCS)' \
+	    -- "env INPUT_DB=$(HANDOFF_FINAL)/ctu.odb HANDOFF_DIR=$(HANDOFF) MODE_SDCS='$(MODE_SDCS)' \
 	        $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1"
 	@for corner in $(HANDOFF_CORNERS); do \
 	    $(STAGE) $(HANDOFF_WORK)/liberty_$$corner \
-	        --inputs $(FINAL)/ctu.odb $(HANDOFF)/ctu_$$corner.spef $(HANDOFF)/ctu_func.sdc \
+	        --inputs $(HANDOFF_FINAL)/ctu.odb $(HANDOFF)/ctu_$$corner.spef $(HANDOFF)/ctu_func.sdc \
 	            flow/corners.tcl flow/handoff_lib.tcl \
 	        --outputs $(HANDOFF)/ctu_$$corner.lib \
-	        -- "env INPUT_DB=$(FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
+	        -- "env INPUT_DB=$(HANDOFF_FINAL)/ctu.odb CORNERS=$$corner SPEF=$(HANDOFF)/ctu_$$corner.spef \
 	            SDC=$(HANDOFF)/ctu_func.sdc VIEW_SDC=$(HANDOFF_WORK)/liberty_$$corner.sdc \
 	            LIBERTY=$(HANDOFF)/ctu_$$corner.lib ASYNC_PORTS='$(ASYNC_PORTS)' \
 	            $(PNR) flow/handoff_lib.tcl > $(HANDOFF_WORK)/liberty_$$corner.log 2>&1" || exit 1; \
 	done
-	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
-	    -- "cp $(FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
+	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(HANDOFF_FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
+	    -- "cp $(HANDOFF_FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
 	@$(STAGE) $(HANDOFF_WORK)/tables \
-	    --inputs $(HANDOFF)/ctu.v $(BUILD)/stitch/chains.tsv $(FINAL)/ctu.def doc/plan.rst \
+	    --inputs $(HANDOFF)/ctu.v $(BUILD)/stitch/chains.tsv $(HANDOFF_FINAL)/ctu.def doc/plan.rst \
 	        scripts/handoff_tables.py scripts/check_scan.py scripts/netlist.py scripts/cell_models.py \
 	    --outputs $(HANDOFF_TABLES) \
 	    -- "python3 scripts/handoff_tables.py scan --netlist $(HANDOFF)/ctu.v --chains $(BUILD)/stitch/chains.tsv \
 	            --platform $(PLATFORM_DIR) --macro-models $(MACRO_MODELS) --out $(HANDOFF)/scan_chains.tsv \
 	            > $(HANDOFF_WORK)/tables.log 2>&1 \
-	        && python3 scripts/handoff_tables.py macros --def $(FINAL)/ctu.def --plan doc/plan.rst \
+	        && python3 scripts/handoff_tables.py macros --def $(HANDOFF_FINAL)/ctu.def --plan doc/plan.rst \
 	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1"
 	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' \
 	    --stage $(foreach pair,$(HANDOFF_STAGES),$(firstword $(subst =, ,$(pair)))=$(HANDOFF_WORK)/$(lastword $(subst =, ,$(pair))).stamp.json)
@@ -57,7 +60,7 @@ handoff: gds
 
 VIEW_ARC_BOUND := 10
 VIEWS_CHECK = python3 scripts/check_views.py --lef $(HANDOFF)/ctu.lef --netlist $(HANDOFF)/ctu.v \
-    --def $(FINAL)/ctu.def --sdc $(HANDOFF)/ctu_func.sdc \
+    --def $(HANDOFF_FINAL)/ctu.def --sdc $(HANDOFF)/ctu_func.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),--liberty-$(corner) $(HANDOFF)/ctu_$(corner).lib \
         --spef-$(corner) $(HANDOFF)/ctu_$(corner).spef) \
     --timer '$(PNR)' --script flow/port_timing.tcl --bound $(VIEW_ARC_BOUND) --async-ports $(ASYNC_PORTS)

@@ -2,13 +2,14 @@
 
 POINTS_BUILD := build/equiv-points
 POINTS_NETLIST ?= build/ctu/final/ctu.v
+POINTS_DESIGN ?= design.json
 POINTS_REGISTERS := u_solver.sum1[1][1] u_solver.sum1[2][1]
 POINTS_BROKEN_NETLISTS := $(wildcard tests/cases/equivalence/*.json)
 POINTS_BROKEN_RTL := $(wildcard tests/cases/equivalence/*.patch)
 
 # Sign-off compares with both test inputs low, and so does this proof
 PROVE_POINTS = python3 scripts/prove_points.py --netlist $(POINTS_NETLIST) \
-    $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR)) --parameter LANES=$(or $(LANES),4) \
+    --design $(POINTS_DESIGN) $(if $(PLATFORM_DIR),--platform $(PLATFORM_DIR)) --parameter LANES=$(or $(LANES),4) \
     --constant scan_en=0 --constant test_mode=0 $(foreach register,$(POINTS_REGISTERS),--point '$(register)')
 
 .PHONY: equivalence-points equivalence-points-broken

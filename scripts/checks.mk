@@ -10,6 +10,7 @@ CHECK_STAGE ?= final
 CHECK_DEF ?= build/ctu/$(CHECK_STAGE)/ctu.def
 CHECK_NETLIST ?= build/ctu/$(CHECK_STAGE)/ctu.v
 CHECK_CHAINS ?= build/ctu/stitch/chains.tsv
+CHECK_DESIGN ?= design.json
 SIGNOFF_OUT ?= build/signoff/ctu
 CHECKS_BUILD := build/checks
 
@@ -41,7 +42,7 @@ check-scan:
 	    --build $(CHECKS_BUILD)/scan
 
 check-xprop:
-	@$(XPROP_CHECK) --design design.json --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/xprop
+	@$(XPROP_CHECK) --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/xprop
 
 check-macro-paths:
 	@$(MACRO_PATHS_CHECK) $(MACRO_TIMING) --build $(CHECKS_BUILD)/macro_paths

@@ -34,8 +34,12 @@ signoff_step() {
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.verdict"
 }
 
+step eco-sources make eco-sources
 step function signoff_step build/ci/function run signoff/ctu.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco-function signoff_step build/ci/eco-function run signoff/ctu_eco.toml \
+    --only lock,design,bench --out build/signoff/ci-eco-function
+step eco-bench-frozen make eco-bench-frozen
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
