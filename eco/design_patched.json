@@ -42,7 +42,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/ctu_eco/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -53,7 +54,7 @@
       "+test=mbist_fault +ram_fault=fakeram7_256x32",
       "+test=mbist_fault_all +ram_fault=fakeram_256x128",
       "+test=mbist_fault_one +ram_fault=u_inv_store.g_bank[7].u_collar.g_wide.u_sram.u_macro,u_delta_store.g_bank[2].u_collar.g_wide.u_sram.u_macro",
-      "+test=reset",
+      "+test=reset +cases=build/ctu_eco/src/tests/cases/",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=strobes",
       "+test=backpressure",

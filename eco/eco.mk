@@ -6,19 +6,22 @@
 
 ECO_BUILD := build/ctu_eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_COPIED := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
 
 .PHONY: eco-sources
 
-# Copy of the sources with the patches applied
+# Copy of the sources with the patches applied, and the vectors of the reset
+# run, whose steps the patched generator extends; the other runs read the
+# committed vectors
 eco-sources:
 	@$(STAGE) $(ECO_SRC)/sources \
 	    --inputs $(ECO_COPIED) $(ECO_PATCHES) \
-	    --outputs $(ECO_SRC)/rtl/ctu_reset_sync.sv $(ECO_SRC)/tb/ctu_tb.sv \
-	    -- "rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json && mkdir -p $(ECO_SRC) \
+	    --outputs $(ECO_SRC)/rtl/ctu_reset_sync.sv $(ECO_SRC)/tb/ctu_tb.sv $(ECO_SRC)/tests/cases/reset.steps \
+	    -- "rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json && mkdir -p $(ECO_SRC) \
 	        && cp -r design.json rtl tb model $(ECO_SRC)/ \
 	        && for p in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < \$$p || exit 1; done \
+	        && python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases reset \
 	        > $(ECO_SRC)/sources.log 2>&1"
 
 ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_patched.json"))["files"]))')
@@ -77,15 +80,16 @@ eco-gds: eco-final
 # response that waited before the reset leave the output port
 
 ECO_FROZEN_OUT := build/signoff/ctu_eco-frozen
+ECO_FROZEN_RTL := frozen
 
 .PHONY: eco-bench-frozen eco-signoff
 
 eco-bench-frozen: eco-sources
 	@mkdir -p $(dir $(ECO_FROZEN_OUT))
-	@signoff run signoff/ctu_eco.toml --only design,bench -D rtl=frozen --out $(ECO_FROZEN_OUT) \
+	@signoff run signoff/ctu_eco.toml --only design,bench -D rtl=$(ECO_FROZEN_RTL) --out $(ECO_FROZEN_OUT) \
 	    > $(ECO_FROZEN_OUT).log 2>&1; \
 	grep -E "^(PASS|FAIL|SIGNOFF)" $(ECO_FROZEN_OUT).log; \
-	grep -rh "BENCH FAIL" $(ECO_FROZEN_OUT) | sort -u | head -n 20; \
+	grep -rh --include="*.log" "^BENCH FAIL" $(ECO_FROZEN_OUT)/bench | sort -u | head -n 20; \
 	grep -q "^PASS  design" $(ECO_FROZEN_OUT).log && grep -q "^FAIL  bench" $(ECO_FROZEN_OUT).log \
 	    || { echo "FAIL eco-bench-frozen: the 1.1 bench did not fail on the 1.0 RTL"; exit 1; }; \
 	echo "PASS eco-bench-frozen: the 1.1 bench fails on the 1.0 RTL, as it must"
