@@ -171,22 +171,24 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It is sampled by a single flop and
 passed through two more, so you may drive it from any clock domain, and it
-needs no timing against ``clk``. Hold ``rst_n`` low for at least 4 cycles of
-``clk``, with ``clk`` running. ``in_ready`` and ``out_valid`` fall by the third
-rising edge after ``rst_n`` falls and the rest of the logic one edge later,
-and ``in_ready`` rises at the fourth edge after ``rst_n`` rises.
+needs no timing against ``clk``. For release 1.1, hold ``rst_n`` low for at
+least 2 cycles of ``clk``, with ``clk`` running. ``in_ready`` and
+``out_valid`` fall by the third rising edge after ``rst_n`` falls and the rest
+of the logic one edge later, and both ports stay low until the rest of the
+logic leaves reset, three edges after the last edge that samples ``rst_n``
+low. ``in_ready`` rises at the fourth edge after ``rst_n`` rises, never
+earlier.
 
 Every reset behind the synchronizer is synchronous, and the synchronizer's
-first flop alone samples the pin. The port flops of ``in_ready`` and
-``out_valid`` are reset from the second flop and the rest of the logic from
-the third, so the port flops must still be held at the edge where the rest
-is reset. That takes two rising edges that sample ``rst_n`` low. A pulse that
-only one edge samples resets the logic, but the output port can then offer a
-word that was waiting before the reset (a read response, in simulation),
-although a reset must clear every packet in progress. A pulse shorter than
-one period can be missed altogether. The 4 cycles leave at least two edges
-that sample the pulse cleanly, whatever its phase. A reset with ``clk``
-stopped does nothing.
+first flop alone samples the pin. A pulse that one edge samples cleanly is a
+whole reset, and 2 cycles leave at least one such edge whatever the phase. A
+pulse shorter than one period can be missed altogether, but it is never taken
+in part. A reset with ``clk`` stopped does nothing.
+
+Release 1.0 needs 4 cycles. In its layout the port flops are reset from the
+second synchronizer flop alone, so a pulse that only one edge samples
+releases the output port in the cycle where the rest of the logic is reset,
+and the port can offer a word that was waiting before the reset.
 
 Macro contents survive a reset, but every anchored bit is cleared, so you
 must send each sub-band's anchor again before its deltas.

@@ -352,27 +352,44 @@ Reset
 ~~~~~
 
 ``rst_n`` is active low and asynchronous to ``clk``. ``ctu_reset_sync``
-samples both of its edges through two flops without reset, so that every port
-changes on a clock edge. The synchronizer's output clears the port flops of
-``in_ready`` and ``out_valid``, and a third flop resets the rest of the logic
-one cycle later. Every other control flop has a synchronous reset. Data
-registers that are always written before they are read have none. In
-``test_mode`` both reset outputs are taken from ``rst_n`` directly, so that
+samples both of its edges through two flops without reset (``sync_meta``,
+``sync_port``), so that every port changes on a clock edge, and a third flop
+(``sync_core``) resets the rest of the logic one cycle later. From release 1.1
+the port flops of ``in_ready`` and ``out_valid`` are held in reset while
+either ``sync_port`` or ``sync_core`` is low, so the ports stay in reset for as
+long as the logic behind them. Every other control flop has a synchronous
+reset. Data registers that are always written before they are read have none.
+In ``test_mode`` both reset outputs are taken from ``rst_n`` directly, so that
 scan controls them.
 
-``rst_n`` must stay low for at least 4 cycles of ``clk``, with ``clk``
-running. That covers the two synchronizer stages, the port flops and the
-core reset flop. A reset clears every control register: anchored bits,
-pending bits, work queue, half bit, counters, sticky bits, MBIST state and
-results, and any packet in progress at either port. Macro contents are kept
-but no longer trusted, since every anchored bit is clear.
+A reset clears every control register: anchored bits, pending bits, work
+queue, half bit, counters, sticky bits, MBIST state and results, and any
+packet in progress at either port. Macro contents are kept but no longer
+trusted, since every anchored bit is clear.
 
-``in_ready`` and ``out_valid`` fall at the third rising edge of ``clk`` after
-``rst_n`` falls at the latest. A transfer at an earlier edge is taken by logic
-that is not yet in reset, and is lost with that logic's state. ``in_ready``
-rises at the fourth edge after ``rst_n`` rises, never earlier, and the first
-transfer after that is accepted. The testbench checks the lower bound and
-that the first offered word after the reset is taken.
+Number the rising edges of ``clk`` that sample ``rst_n`` low from S, the
+first, to L, the last. The port flops clear at edge S+2 and hold ``in_ready``
+and ``out_valid`` low through edge L+3. The rest of the logic is reset at
+edges S+3 to L+3, and every flop runs normally from edge L+4, where
+``in_ready`` can rise at the earliest. A transfer at edge S+1 or earlier is
+taken by logic that is not yet in reset, and is lost with that logic's state.
+The first word offered after ``in_ready`` rises is taken.
+
+``rst_n`` must stay low for at least 2 cycles of ``clk``, with ``clk``
+running. One edge that samples it cleanly gives a whole reset, and two cycles
+make sure of one whatever the phase. A shorter pulse is either missed or
+taken whole, because every reset output follows the single sampled value in
+``sync_port``.
+
+Release 1.0 differs in one point, and its layout keeps it. Its port flops are
+reset from ``sync_port`` alone, at edges S+2 to L+2. A pulse that only one
+edge samples then releases the ports at edge S+3, where the core is reset, so
+the output port can offer a word that waited before the reset. For release
+1.0, ``rst_n`` must stay low for at least 4 cycles of ``clk``, which covers
+the two synchronizer stages, the port flops and the core reset flop.
+``in_ready`` and ``out_valid`` fall at the third rising edge after ``rst_n``
+falls at the latest, and ``in_ready`` rises at the fourth edge after ``rst_n``
+rises, never earlier.
 
 Clock gating
 ~~~~~~~~~~~~
