@@ -8,15 +8,19 @@ which carries four of them, one per carrier. It is a flat ASAP7 block of
 it. The ports, packets and registers are in the interface specification
 (Coastline-CTU interface specification).
 
-The figures come from the layout built at commit ``3f6ec5e`` and its
-sign-off (final DEF with SHA-256 ``ff4ce5b4...``). Those of sections Clock
-and Power were measured on that layout in run ``integration``. The make
+This note covers release 1.1, which is release 1.0's layout with one gate
+added by a functional ECO that changes the reset (section Reset). The
+figures come from the layout of release 1.0, built at commit ``3f6ec5e``,
+and its sign-off (final DEF with SHA-256 ``ff4ce5b4...``). Those of sections
+Clock and Power were measured on that layout in run ``integration``; the ECO
+leaves the clock tree, the placement and the grid as they were. The make
 target named with each table makes it again after the layout is rebuilt.
 
 Views
 -----
 
-``make handoff`` writes every view under ``build/ctu/handoff/``.
+``make handoff`` writes every view of release 1.1 under
+``build/ctu_eco/handoff/``, from the ECO'd layout.
 
 ==================== ===================================================================
 view                 file
@@ -54,6 +58,12 @@ derates, and their delay arcs do not, so derate the delay arcs by your own
 OCV derates as for any cell. ``rst_n`` has no arc in the views, and the
 netlist meets its 1,000 ps bound into the synchronizer with 797.4 ps to spare
 at SS and 905.4 ps at FF.
+
+Against release 1.0, only the netlist and the Liberty views change. The
+netlist gains the ECO's OR gate and its output net, and the Liberty views'
+area grows by 0.088 um2. The abstract, the constraints, the scan chain and
+macro tables, and every port arc but one table entry (0.01 ps) are the same,
+and no pin moved (run ``handoff_views``, section Release 1.1).
 
 Outline and pins
 ----------------

@@ -12,6 +12,30 @@ made at commit ``a51333e`` with
 views was up to date, so they were written from that commit's flow and
 constraints. Every item of the check passed, and it failed both bad inputs.
 
+Release 1.1
+-----------
+
+From release 1.1, ``make handoff`` writes the views into
+``build/ctu_eco/handoff/`` from the ECO'd layout (ECO record, runs
+``eco_reset``). Made at commit ``61fb459`` from the ECO'd final DEF, they
+differ from those of release 1.0 as follows, and in nothing else:
+
+==========================  ==================================================
+view                        change from release 1.0
+==========================  ==================================================
+``ctu.lef``, mode SDCs      none
+``ctu_slow.lib``            area 37,120.525 to 37,120.613 um2 (the OR gate),
+                            one table entry 0.01 ps lower
+``ctu_fast.lib``            the same area
+``ctu.v``                   the OR gate and its output net
+``scan_chains.tsv``,        none but the source named in the header line
+``macros.tsv``
+==========================  ==================================================
+
+The view check passed every item on them with the figures of release 1.0:
+port arcs within 2.9 ps at SS and 3.1 ps at FF, and ``rst_n`` 797.4 ps and
+905.4 ps inside its bound.
+
 What the check compares
 -----------------------
 
@@ -115,23 +139,27 @@ Reset).
 Bad inputs
 ----------
 
-``make check-views-fail`` runs the check on two spoiled abstracts in
-``tests/cases/views/``, and it fails both:
+``make check-views-fail`` runs the check on three bad inputs described in
+``tests/cases/views/``. Two of them spoil the built abstract: the case
+runner (``scripts/check_cases.py``) copies the hand-off LEF into the case's
+build folder and removes the pin ``scan_out[31]``, or takes 1.08 um (four
+rows) off the height, and a spoil that cannot be applied fails the case. The
+third declares ``sym_strobe`` asynchronous. On the views of release 1.1 the
+check fails each of them:
 
 .. code-block:: text
 
-   FAIL  pins: 332 in LEF, 333 in netlist, 333 in Liberty SS, 333 in Liberty FF; 1 pin bits differ,
-         first scan_out[31]: LEF missing, netlist output, Liberty SS output, Liberty FF output
-   FAIL  port arcs SS: 636 arcs in both views; ... 2 arcs only in the netlist, 0 only in the Liberty
-         view, first scan_out[31] clock-to-out max
-   FAIL  port arcs FF: 636 arcs in both views; ... 2 arcs only in the netlist, 0 only in the Liberty
-         view, first scan_out[31] clock-to-out max
+   case missing_pin:   spoiled copy build/ctu_eco/handoff-work/cases/missing_pin/ctu.lef
    FAIL check-views: 332 signal pins, 3 items failed; failed: pins, port arcs SS, port arcs FF
    case missing_pin passed: the check failed on 'pins' as it should
    FAIL  size: LEF SIZE 308.934 x 231.12 um, die of ctu.def 308.934 x 232.2 um
-   FAIL check-views: 333 signal pins, 1 items failed; failed: size
    case short_die passed: the check failed on 'size' as it should
-   PASS 2 of 2 cases in tests/cases/views failed as they should
+   FAIL check-views: 333 signal pins, 2 items failed; failed: asynchronous sym_strobe SS, asynchronous sym_strobe FF
+   case timed_async passed: the check failed on 'asynchronous sym_strobe SS' as it should
+   PASS 3 of 3 cases in tests/cases/views failed as they should
+
+Release 1.0 kept two full copies of the abstract (5,500 lines) as these bad
+inputs. Each case now holds only its description.
 
 Tables
 ------
@@ -145,9 +173,8 @@ the specification, section Memory BIST.
 Not checked
 -----------
 
-No bad input has a Liberty view with an arc on ``rst_n`` or a netlist that
-misses the ``rst_n`` bound, so the asynchronous item has not yet been seen
-to fail. The scan_shift and mbist SDCs were written but not timed against
+No bad input has a netlist that misses the ``rst_n`` bound, so that half of
+the asynchronous item has not been seen to fail. The scan_shift and mbist SDCs were written but not timed against
 anything, since the timing views are of ``func`` alone. The comparison
 covers the ports' worst paths, not the clock tree path arcs or the pin
 capacitances of the timing view. The hand-off SPEF is one extraction, and
