@@ -5,7 +5,8 @@ The plan was reviewed against the block implementation specification before
 design work began, by reading and hand calculation. Each finding below had a
 failing case worked through the plan, and the plan was corrected. A second
 reading of the corrected plan found four more cases (R15 to R18), which were
-settled in the specification before the RTL was written. The last column
+settled in the specification before the RTL was written. R19 came from the
+layout and R20 from a simulation of release 1.0's RTL. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -157,3 +158,13 @@ run ``ctu_signoff`` in the run records.
        placement. The grid's M6 straps end where the rows end, since the
        macros take their supply from M4 through M5.
      - run ``ctu_route``, closing section; sign-off grid and IR checks
+   * - R20
+     - A reset that only one clock edge samples releases the ports in the
+       cycle in which the core is reset, so the output port offers a word
+       from before the reset and can hold a packet open until the next
+       reset. Release 1.0 avoids it only by asking for 4 cycles of reset.
+     - serious
+     - Release 1.1 holds the ports in reset while either synchronizer copy
+       is low, by a functional ECO of one gate on the 1.0 layout.
+     - bench run ``test=reset`` of release 1.1, which fails on the 1.0 RTL
+       (``make eco-bench-frozen``); run ``eco_reset``
