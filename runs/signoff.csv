@@ -18,3 +18,22 @@ ctu,setup_slack_ns,0.036082
 ctu,synth_cells,54763
 ctu,timed_endpoints,84776
 ctu,wire_length_um,1.0787e+06
+ctu_eco,bench_busy_end_ns,71376
+ctu_eco,bench_busy_start_ns,3504
+ctu_eco,bench_latency_cycles,296
+ctu_eco,bench_mbist_cycles,5132
+ctu_eco,bench_sweep_cycles,22602
+ctu_eco,bench_update_cycles,248
+ctu_eco,cell_area_um2,10633.7
+ctu_eco,core_area_um2,70570.3
+ctu_eco,die_area_um2,71734.5
+ctu_eco,excepted_endpoints,8
+ctu_eco,exceptions,11
+ctu_eco,hold_slack_ns,0.014895
+ctu_eco,max_delays_ns,1
+ctu_eco,period_ns,1
+ctu_eco,power_mw,178.209
+ctu_eco,setup_slack_ns,0.036082
+ctu_eco,synth_cells,54688
+ctu_eco,timed_endpoints,84776
+ctu_eco,wire_length_um,1.0787e+06
