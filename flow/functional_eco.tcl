@@ -95,6 +95,10 @@ foreach {name pins} $nets_after {
     }
 }
 close $handle
+set new_cells [lmap {name value} $cells_after {
+    if {[dict exists $cells_before $name] || [lindex $value 0] in $fill_masters} continue
+    set name
+}]
 
 drt::check_drc -output_file $::env(STAGE_DIR)/drc_check.rpt
 
@@ -103,3 +107,13 @@ write_def $::env(STAGE_DIR)/ctu.def
 
 extract_for_timing $rules
 report_state "after the ECO"
+
+# Time the paths through each new cell in every mode at both corners
+foreach name $new_cells {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        puts "== paths through $name, $scene"
+        report_checks -scenes $scene -through $outputs -path_delay max -format end -digits 1
+        report_checks -scenes $scene -through $outputs -path_delay min -format end -digits 1
+    }
+}

@@ -33,12 +33,17 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_route`` (closure)     route, ECO       39.0 ps     0           15.1 ps    5         0           37,933
 ``ctu_signoff`` (closure)   sign-off, PASS   36.1 ps     0           14.9 ps    5         0           37,933
 ``release_1_0``             release, PASS    36.1 ps     0           14.9 ps    5         0           37,933
+``eco_reset``               ECO, sign-off    36.1 ps     0           14.9 ps    5         0           37,933
+``release_1_1``             release, PASS    36.1 ps     0           14.9 ps    5         0           37,933
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
 about 51,000 cells of made-up logic, while the RTL was written. Its worst path
 ran from ``out_ready`` to ``in_ready`` through logic that the real top does
-not have.
+not have. ``eco_reset`` and ``release_1_1`` are the ECO'd layout of release
+1.1, which adds one gate to that of ``release_1_0``; its overflow is that of
+the 1.0 global route, since the ECO routed three nets alone, and its area
+grows by 0.09 um2.
 
 Records of checks that stand beside the runs:
 
@@ -55,4 +60,6 @@ record                   what it holds
 ``integration``          clock insertion delay and IR drop at a wider feed, for the
                          integration notes
 ``own_checks``           the project's own checks and their bad inputs
+``eco_reset``            the reset ECO of release 1.1: the failing bench run on the 1.0
+                         RTL, the change, the cells and nets, timing and frozen check
 =======================  ==============================================================
