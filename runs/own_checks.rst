@@ -26,7 +26,16 @@ variable               default                               used by
 ``CHECK_DEF``          ``build/ctu/$(CHECK_STAGE)/ctu.def``  ``check-m7``, ``check-macro-paths`` when placed
 ``CHECK_CHAINS``       ``build/ctu/stitch/chains.tsv``       ``check-scan``
 ``SIGNOFF_OUT``        ``build/signoff/ctu``                 ``check-macro-paths`` on the final layout
+``CHECK_DESIGN``       ``design.json``                       ``check-xprop``, for its RTL run
 =====================  ====================================  ===================================================
+
+``make eco-signoff`` runs ``check-scan``, ``check-xprop``,
+``check-macro-paths``, ``check-vt``, ``check-m7`` and the register proof on
+the ECO'd layout of release 1.1 by setting these variables to
+``build/ctu_eco/final/``, ``eco/design_patched.json`` and
+``build/signoff/ctu_eco``, with the chain list of release 1.0, which the ECO
+keeps. It adds ``eco-bench-frozen``, which requires the 1.1 bench to fail on
+the 1.0 RTL and was seen to fail itself when given the patched RTL.
 
 .. code-block:: text
 
