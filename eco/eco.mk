@@ -55,7 +55,7 @@ eco-layout: $(ECO_BUILD)/synth/ctu_scan.v
 	    --outputs $(ECO_BUILD)/eco/ctu.odb $(ECO_BUILD)/eco/ctu.def $(ECO_BUILD)/eco/changes.tsv \
 	    -- "env INPUT_DB=$(FINAL)/ctu.odb NETLIST=$(ECO_BUILD)/synth/ctu_scan.v STAGE_DIR=$(ECO_BUILD)/eco \
 	        DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' FILL_CELLS='$(FILL_CELLS)' \
-	        $(PNR) flow/functional_eco.tcl > $(ECO_BUILD)/eco/eco.log 2>&1"
+	        SLEW_MARGIN=$(SLEW_MARGIN) $(PNR) flow/functional_eco.tcl > $(ECO_BUILD)/eco/eco.log 2>&1"
 
 ECO_FINAL := $(ECO_BUILD)/final
 

@@ -57,6 +57,17 @@ set changed [take_netlist $::env(NETLIST)]
 puts "nets with other pins: $changed"
 set result [finish_edits $::env(STAGE_DIR)/drc.rpt $rules]
 puts "edits: $result"
+
+# Repair only what the ECO broke: the released layout meets every limit, so a
+# miss now comes from the edit, and held cells stay where they are
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $violations > 0} {
+    puts "the ECO broke a limit: repairing"
+    repair_routed 0 0 $::env(SLEW_MARGIN) $::env(STAGE_DIR)/repair_drc.rpt
+} else {
+    puts "no limit broken by the ECO: nothing to repair"
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
