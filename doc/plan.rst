@@ -488,3 +488,8 @@ was fixed from 52% utilization of that netlist after the scan swap, with its
 taps: the die is 308.934 x 232.200 um and the core 306.774 x 230.040 um.
 Later changes of the RTL need a reason from a report, a review or a failing
 test, and change no port.
+
+Release 1.1 changes the RTL in one line of ``ctu_reset_sync``, for review
+finding R20 and the failing ``reset`` run of its bench. The change stands as
+a patch in ``eco/`` on the frozen RTL and was made on the routed layout of
+release 1.0 by a functional ECO, so no port, pin or placed cell moved.
