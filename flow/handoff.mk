@@ -51,7 +51,7 @@ handoff: eco-gds
 	            > $(HANDOFF_WORK)/tables.log 2>&1 \
 	        && python3 scripts/handoff_tables.py macros --def $(HANDOFF_FINAL)/ctu.def --plan doc/plan.rst \
 	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1"
-	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' \
+	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' '$(ECO_BUILD)/*/*.stamp.json' \
 	    --stage $(foreach pair,$(HANDOFF_STAGES),$(firstword $(subst =, ,$(pair)))=$(HANDOFF_WORK)/$(lastword $(subst =, ,$(pair))).stamp.json)
 
 # View check: pins, size, and the port arcs of the Liberty view against the
