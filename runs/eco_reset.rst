@@ -15,8 +15,10 @@ Release 1.1 fixes it at its cause, as a functional ECO on the routed layout
 of release 1.0 (final DEF ``ff4ce5b4...``). The frozen ``rtl/`` and ``tb/``
 stay as released; the change is ``eco/rtl.patch`` and the new bench steps
 ``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
-``build/ctu_eco/src/``. The figures below come from commit ``61fb459``
-unless a row names another.
+``build/ctu_eco/src/``. The sign-off figures below come from commit
+``61fb459`` and the timing through the new gate from commit ``48c00d2``;
+the release run of release 1.1 (commit ``f3a7473``, run ``release_1_1``)
+built the same ECO'd DEF from a fresh clone and gave the same figures.
 
 The failing run
 ---------------
@@ -31,8 +33,9 @@ to leave, the half packet to have no effect, and the first transfer after the
 reset to be taken and answered correctly.
 
 On the 1.0 RTL (``make eco-bench-frozen``, which runs sign-off's bench with
-``-D rtl=frozen``) the ``reset`` run fails at each one-edge pulse and at no
-longer one. These lines of that run are the reason for the RTL change:
+``-D rtl=frozen``) the ``reset`` run fails at each one-edge pulse that it
+reaches and at no longer one. These lines of that run, 8 of its 13 errors
+with the first of each kind, are the reason for the RTL change:
 
 .. code-block:: text
 
@@ -144,8 +147,10 @@ A metal-only version of this ECO would have needed spare gates placed and
 tied in the 1.0 layout.
 
 The three nets were routed by the detailed router in one second with no
-violation, and the router's rule check of the filled layout found none. No
-repair ran, since no setup, hold, slew or capacitance limit was broken.
+violation, and the router's rule check of the filled layout found none. The
+stage repairs only when the edit breaks a setup, hold, slew, capacitance or
+fanout limit, with every existing cell still held; here none was broken
+(``no limit broken by the ECO: nothing to repair``), so no repair ran.
 
 Timing
 ------

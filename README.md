@@ -45,30 +45,31 @@ from the 1.1 bench on the patched RTL, and equal those of 1.0.
 | sweep of 91 sub-bands | 35,700 cycles | 22,602 | bench `test=workload` |
 | MBIST, March C- on 20 macros, 10 at once | 10,000 cycles | 5,132 | bench `test=mbist` |
 | per-macro MBIST pass/fail | one bit per macro | each of the 20 bits tied to its own macro | `mbist_bits` |
-| macro path setup slack in `func` at SS | 50 ps | 109.3 ps into, 353.8 ps out of the macros, all 20 timed | `ctu_signoff`, `check-macro-paths` |
-| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | `ctu_signoff`, `check-scan` |
+| macro path setup slack in `func` at SS | 50 ps | 109.3 ps into, 353.8 ps out of the macros, all 20 timed | `release_1_1`, `check-macro-paths` |
+| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | `release_1_1`, `check-scan` |
 | cells | about 50,000 | 54,763 after synthesis, `LANES` = 4 | `synthesis` |
-| outline | die at most 71,735 um2 | 308.934 x 232.200 um, 71,734 um2 | `ctu_signoff` |
-| SLVT share | at most 25% | 13.98% | `ctu_signoff`, `check-vt` |
-| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | `ctu_signoff` |
-| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `ctu_signoff`, `check-m7` |
-| DRC, LVS | no error beyond a stock block's | none | `ctu_signoff` |
-| RTL to netlist | proved equal | all proved, two of them by the project's own proof | `ctu_signoff`, `equivalence` |
-| hand-off views | agree with the layout | pins and size equal; port arcs within 2.9 ps at SS, 3.1 ps at FF of the flat netlist | `handoff_views`, section Release 1.1 |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off function checks |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off function checks |
+| outline | die at most 71,735 um2 | 308.934 x 232.200 um, 71,734 um2 | `release_1_1` |
+| SLVT share | at most 25% | 13.98% | `release_1_1`, `check-vt` |
+| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | `eco_reset`, `release_1_1` |
+| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `release_1_1`, `check-m7` |
+| DRC, LVS | no error beyond a stock block's | none | `release_1_1` |
+| RTL to netlist | proved equal | all proved, two of them by the project's own proof; the ECO'd netlist against the patched RTL and its resynthesis | `release_1_1`, `equivalence` |
+| hand-off views | agree with the layout | pins and size equal; port arcs within 2.9 ps at SS, 3.1 ps at FF of the flat netlist | `handoff_views`, section Release 1.1; `release_1_1` |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches | `release_1_1` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `release_1_1` |
 
 Status
 ------
 
-**Release 1.1** is the ECO'd layout of commit `RELEASE_COMMIT`. From a fresh
+**Release 1.1** is the ECO'd layout of commit `f3a7473`. From a fresh
 clone of that commit, `make signoff` rebuilt release 1.0's layout from the
 RTL and gave **SIGNOFF PASS** on it, then applied the ECO and gave **SIGNOFF
 PASS** on the ECO'd layout (`signoff/ctu_eco.toml`, the same locked limits
 with a frozen comparison against release 1.0), with every own check passing
 on both. `make handoff` wrote the hand-off folder from the ECO'd layout and
 `make check-views` passed, and `signoff run signoff/ctu_eco.toml --release`
-gave SIGNOFF PASS (run `release_1_1`).
+gave SIGNOFF PASS (run `release_1_1`). Later commits change records,
+documents and the hand-off manifest, and no stage of either layout.
 
 Release 1.1 changes only the reset: a pulse on `rst_n` that one clock edge
 samples released the ports of release 1.0 in the cycle in which the core
