@@ -97,17 +97,12 @@ plain flops and removed 3,790 buffers of the scan and hold paths, since that
 netlist has no chains. ``scripts/eco_scan_view.py`` therefore first gives
 the new netlist the layout's scan flop of each register, its scan enable and
 its scan input, traced through the layout's buffers and inverters, and the
-``scan_out`` drivers. Against that view the update found one new gate:
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 52436 inputs of registers, blocks and output ports 0 get another signal.
-     1 gates of the new netlist come, 0 signals are mended by a few gates, 1 inputs of gates move.
-     The solver proved 4244 nets equal and gave up on 0.
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 0 go, 0 change their kind,
-     0 their name, 0 hold the inverse. Ports: 0 come, 0 go.
-   [INFO ECO-0023] Of 229332 cells 0 go and 1 come; 1 pins of cells that stay change nets;
-     3 nets have other pins.
+``scan_out`` drivers. Against that view the update found one new gate and
+one pin to move. Of the 52,436 inputs of registers, macros and output ports,
+none gets another signal; 4,244 nets were proved equal and none was left
+undecided; no register, macro or port comes, goes or changes its kind; of
+229,332 cells none goes and one comes, and three nets change. The router's
+own log lines stand in the tools notes (section Hooks).
 
 The port reset comes from ``_7220_``, an OA21 gate whose first input is
 ``sync_port``'s inverted output and whose second input was ``test_mode``. The
