@@ -23,4 +23,4 @@ by default; ``-D rtl=frozen`` runs the 1.1 bench on the 1.0 RTL, which
 ``make eco-bench-frozen`` requires to fail. To change a patch, edit the copy
 under ``build/ctu_eco/src/`` and write the difference against the frozen
 file again, with paths ``a/rtl/...`` and ``b/rtl/...`` for ``patch -p1``.
-The record of the ECO is ``runs/eco_reset.rst``.
+The record of the ECO is the run record ``eco_reset``.

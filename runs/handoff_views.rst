@@ -16,7 +16,7 @@ Release 1.1
 -----------
 
 From release 1.1, ``make handoff`` writes the views into
-``build/ctu_eco/handoff/`` from the ECO'd layout (ECO record, runs
+``build/ctu_eco/handoff/`` from the ECO'd layout (run record
 ``eco_reset``). Made at commit ``61fb459`` from the ECO'd final DEF, they
 differ from those of release 1.0 as follows, and in nothing else:
 
