@@ -17,8 +17,13 @@ export QT_QPA_PLATFORM := offscreen
 BUILD := build/ctu
 STAGE = python3 scripts/stage.py
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 LANES := 4
+
+# Functional and MBIST clock period in ps, which the mode constraints read
+PERIOD_PS := 1000
+export CLK_PERIOD_PS = $(PERIOD_PS)
 SDC := constraints/ctu_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SETUP := flow/setup.tcl flow/rc.tcl flow/layers.tcl
@@ -73,8 +78,12 @@ lanes:
 FP := $(BUILD)/floorplan
 FLOORPLAN_ENV := env NETLIST=$(BUILD)/synth/ctu.v STAGE_DIR=$(FP) \
     DIE_TCL=$(FP)/die.tcl MACROS_TCL=$(FP)/macros.tcl PINS_TCL=$(FP)/pins.tcl
-SIZE_CORE := python3 flow/floorplan.py $(FP)/design.tsv \
-    --die-tcl $(FP)/die.tcl --macros-tcl $(FP)/macros.tcl --json $(FP)/floorplan.json
+# A part that takes another's outline sets CORE_SIZE to that core's width and
+# height in um; empty, the core is sized from the netlist
+CORE_SIZE :=
+SIZE_CORE = python3 flow/floorplan.py $(FP)/design.tsv \
+    --die-tcl $(FP)/die.tcl --macros-tcl $(FP)/macros.tcl --json $(FP)/floorplan.json \
+    $(if $(CORE_SIZE),--core $(CORE_SIZE))
 PLACE_PINS := python3 flow/pins.py $(FP)/design.tsv $(FP)/floorplan.json --tcl $(FP)/pins.tcl
 
 floorplan: synth

@@ -2,8 +2,10 @@
 
 set constraints_dir [file dirname [info script]]
 
-# Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Clock, at the period in ps that the caller sets in CLK_PERIOD_PS: 1000 for
+# the 1.0 GHz part, 909 for the 1.1 GHz grade. There is no default, so that
+# no part is timed at another's clock by mistake.
+create_clock -name clk -period $::env(CLK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

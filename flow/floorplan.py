@@ -102,6 +102,9 @@ def main():
     parser.add_argument("--json", required=True)
     parser.add_argument("--tap-area", type=float,
                         help="tap and end cap area of a first pass; else estimated")
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="take this core instead of sizing one from the netlist, as a part "
+                             "that must fit another's outline does")
     args = parser.parse_args()
 
     macros, ports, figures = read_query(args.query)
@@ -124,6 +127,10 @@ def main():
     else:
         tap_area = 0.01 * (macro_area + cell_area) / UTILIZATION
     width, height = core_size(macro_area, cell_area, tap_area)
+    if args.core:
+        width, height = args.core
+        print(f"core fixed at {width:.3f} x {height:.3f} um; the netlist alone would size "
+              f"{core_size(macro_area, cell_area, tap_area)[0]:.3f} x {core_size(macro_area, cell_area, tap_area)[1]:.3f} um")
     core = {"left": CORE_MARGIN, "bottom": CORE_MARGIN,
             "right": round(CORE_MARGIN + width, 3), "top": round(CORE_MARGIN + height, 3)}
     die = {"left": 0.0, "bottom": 0.0,

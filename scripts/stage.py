@@ -29,6 +29,9 @@ def main():
     split = sys.argv.index("--")
     args = parser.parse_args(sys.argv[1:split])
     command = " ".join(sys.argv[split + 1:])
+    # The mode constraints read the clock period from the environment, so it
+    # is recorded with the command as part of what the stage ran
+    period = os.environ.get("CLK_PERIOD_PS", "")
     folder, name = os.path.split(os.path.normpath(args.stage))
     stamp_path = os.path.join(folder, name + ".stamp.json")
 
@@ -48,7 +51,8 @@ def main():
         os.path.isfile(path) and recorded.get("outputs", {}).get(path) == digest(path)
         for path in args.outputs
     )
-    if recorded.get("inputs") == inputs and recorded.get("command") == command and outputs_intact:
+    if (recorded.get("inputs") == inputs and recorded.get("command") == command
+            and recorded.get("period") == period and outputs_intact):
         print(f"[{name}] up to date")
         return
 
@@ -80,6 +84,7 @@ def main():
     with open(stamp_path, "w") as handle:
         json.dump({
             "command": command,
+            "period": period,
             "inputs": inputs,
             "outputs": {path: digest(path) for path in args.outputs},
         }, handle, indent=1, sort_keys=True)
