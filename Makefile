@@ -161,12 +161,18 @@ stage-checks: stage_check
 
 # Port buffers, repair and detailed placement
 
+# Spare cell groups and their table, as flow/spares.tcl reads them. Left
+# empty, as in the releases, the stage and its command are unchanged. The
+# empty value is set here so that a SPARE_GROUPS in the shell's environment
+# cannot reach a release build.
+SPARE_GROUPS :=
+
 place: stage_check
 	@$(STAGE) $(BUILD)/place/place \
-	    --inputs $(BUILD)/stitch/ctu.odb $(SETUP) $(SDC_FILES) flow/detail_place.tcl \
-	    --outputs $(BUILD)/place/ctu.odb $(BUILD)/place/ctu.def $(BUILD)/place/ctu.v \
+	    --inputs $(BUILD)/stitch/ctu.odb $(SETUP) $(SDC_FILES) flow/detail_place.tcl$(if $(SPARE_GROUPS), flow/spares.tcl) \
+	    --outputs $(BUILD)/place/ctu.odb $(BUILD)/place/ctu.def $(BUILD)/place/ctu.v$(if $(SPARE_GROUPS), $(BUILD)/place/spares.tsv) \
 	    -- "env INPUT_DB=$(BUILD)/stitch/ctu.odb STAGE_DIR=$(BUILD)/place SDC=$(SDC) \
-	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET) \
+	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET)$(if $(SPARE_GROUPS), SPARE_GROUPS='$(SPARE_GROUPS)') \
 	        $(PNR) flow/detail_place.tcl > $(BUILD)/place/place.log 2>&1"
 
 # Clock tree with the macros on a tree of their own, then repair in every

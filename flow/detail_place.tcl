@@ -33,6 +33,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Add spare cells for a later functional ECO, where the grade asks for them
+set spares [expr {[info exists ::env(SPARE_GROUPS)] && [string trim $::env(SPARE_GROUPS)] ne ""}]
+if {$spares} {
+    source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Drop the collar regions once global placement has used them, since the
 # detailed placer keeps every other cell out of a region, repair buffers too
 set block [ord::get_db_block]
@@ -41,6 +47,9 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$spares} {
+    write_spare_table $::env(STAGE_DIR)/spares.tsv
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

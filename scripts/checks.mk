@@ -25,7 +25,7 @@ M7_STAGE = $(if $(filter place,$(CHECK_STAGE)),--unrouted)
 
 SIGNOFF_CHECKS += check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan
 
-.PHONY: check-scan check-xprop check-macro-paths check-vt check-m7 check-scripts-fail
+.PHONY: check-scan check-xprop check-macro-paths check-vt check-m7 check-spares check-scripts-fail
 
 # Commands of each check, less the inputs that a test case gives
 
@@ -36,6 +36,7 @@ XPROP_CHECK = python3 scripts/check_xprop.py --platform $(PLATFORM_DIR) --macro-
 MACRO_PATHS_CHECK = python3 scripts/check_macro_paths.py --sdc $(MACRO_SDC)
 VT_CHECK = python3 scripts/check_vt.py --macros $(MACRO_MASTERS)
 M7_CHECK = python3 scripts/check_m7.py --lef $(TECH_LEF)
+SPARES_CHECK = python3 scripts/check_spares.py --platform $(PLATFORM_DIR)
 
 check-scan:
 	@$(SCAN_CHECK) --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --chain-count $(SCAN_CHAINS) \
@@ -53,14 +54,27 @@ check-vt:
 check-m7:
 	@$(M7_CHECK) --def $(CHECK_DEF) $(M7_STAGE)
 
+# Spare cells of the 1.1 GHz grade, which the releases lack. The minimums are
+# the groups that the grade's SPARE_GROUPS of 11x4 6 places: 44 in the middle
+# band and 6 along each edge, each with two NAND, NOR and inverters and one
+# AOI, OAI and AO22 as the mux.
+SPARES_BUILD ?= build/ctu_1g1
+SPARES_DEF ?= $(SPARES_BUILD)/$(CHECK_STAGE)/ctu.def
+SPARES_MINIMUMS := --kind nand=112 nor=112 inv=112 aoi=56 oai=56 mux=56 --region middle=44 west=6 east=6
+
+check-spares:
+	@$(SPARES_CHECK) --def $(SPARES_DEF) --table $(SPARES_BUILD)/place/spares.tsv \
+	    --floorplan $(SPARES_BUILD)/floorplan/floorplan.json $(SPARES_MINIMUMS)
+
 # Each check on its bad inputs in tests/cases, where it must fail
 
-CASE_CHECKS := scan xprop macro-paths vt m7
+CASE_CHECKS := scan xprop macro-paths vt m7 spares
 CASE_COMMAND_scan = $(SCAN_CHECK)
 CASE_COMMAND_xprop = $(XPROP_CHECK)
 CASE_COMMAND_macro-paths = $(MACRO_PATHS_CHECK)
 CASE_COMMAND_vt = $(VT_CHECK)
 CASE_COMMAND_m7 = $(M7_CHECK)
+CASE_COMMAND_spares = $(SPARES_CHECK)
 
 check-scripts-fail:
 	@missed=""; \
