@@ -279,14 +279,15 @@ final_picture: final
 	        && rm $(FINAL)/ctu_final_rgb.png"
 
 include eco/eco.mk
+include grade/grade.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk
 include doc/doc.mk
 
 # Sign-off of release 1.0's layout built from scratch, with the project's own
-# checks, then that of the ECO'd layout of release 1.1 with its own; every
-# one runs, and any that fails fails the target
+# checks, then that of the ECO'd layout of release 1.1 and that of the 1.1 GHz
+# grade, each with its own; every one runs, and any that fails fails the target
 
 signoff: gds final_picture eco-gds eco-picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -299,6 +300,7 @@ signoff: gds final_picture eco-gds eco-picture
 	    $(MAKE) --no-print-directory $$check || { echo "sign-off: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 picture: place

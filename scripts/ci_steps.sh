@@ -40,11 +40,18 @@ step function signoff_step build/ci/function run signoff/ctu.toml \
 step eco-function signoff_step build/ci/eco-function run signoff/ctu_eco.toml \
     --only lock,design,bench --out build/signoff/ci-eco-function
 step eco-bench-frozen make eco-bench-frozen
+step grade-sources make grade-sources
+step grade-function signoff_step build/ci/grade-function run signoff/ctu_1g1.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-function
+step eco-bench-pulses make eco-bench-pulses
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
 step equivalence-points make equivalence-points equivalence-points-broken POINTS_NETLIST=build/ctu/place/ctu.v
 step early make early
+step grade-place make grade-place
+step grade-early make grade-early
+step grade-spares make check-spares CHECK_STAGE=place
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
 step formal make formal formal-broken
