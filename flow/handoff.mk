@@ -1,16 +1,37 @@
 # Hand-off views for chip integration
 
 # Release 1.1: the views come from the ECO'd layout, whose scan chains are
-# those of release 1.0
+# those of release 1.0. Another part, such as the speed grade, sets these
+# variables to its own layout and folders in a make call of its own.
 HANDOFF_FINAL := $(ECO_FINAL)
 HANDOFF := $(ECO_BUILD)/handoff
 HANDOFF_WORK := $(ECO_BUILD)/handoff-work
+HANDOFF_CHAINS := $(BUILD)/stitch/chains.tsv
+
+# Target that builds the layout before its views; a part left empty takes its
+# final layout as it stands
+HANDOFF_LAYOUT := eco-gds
+
+# Stage stamps that the manifest names: the hand-off's own and those of
+# HANDOFF_BUILD, and those of the layout's stages as patterns, which the
+# script takes from release 1.0 (build/ctu) when this is left empty
+HANDOFF_BUILD := $(ECO_BUILD)
+HANDOFF_LAYOUT_STAMPS :=
+HANDOFF_LAYOUT_OPTION = $(if $(HANDOFF_LAYOUT_STAMPS), --layout-stamps$(foreach pattern,$(HANDOFF_LAYOUT_STAMPS), '$(pattern)'))
+
+# Spare table of the placement stage; a part with spare cells hands it off
+# with the places of the final layout
+HANDOFF_SPARES :=
+
 HANDOFF_CORNERS := slow fast
 # Asynchronous inputs, which the timing views carry without an arc
 ASYNC_PORTS := rst_n
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/ctu_$(mode).sdc)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ctu_$(corner).spef)
-HANDOFF_TABLES := $(HANDOFF)/scan_chains.tsv $(HANDOFF)/macros.tsv
+HANDOFF_TABLES := $(HANDOFF)/scan_chains.tsv $(HANDOFF)/macros.tsv$(if $(HANDOFF_SPARES), $(HANDOFF)/spare_cells.tsv)
+HANDOFF_SPARE_TABLE = $(if $(HANDOFF_SPARES), \
+    && python3 scripts/handoff_tables.py spares --table $(HANDOFF_SPARES) --def $(HANDOFF_FINAL)/ctu.def \
+        --out $(HANDOFF)/spare_cells.tsv >> $(HANDOFF_WORK)/tables.log 2>&1)
 HANDOFF_STAGES := ctu.lef=views ctu.v=views $(foreach file,$(notdir $(HANDOFF_SPEFS) $(HANDOFF_SDCS)),$(file)=views) \
     $(foreach corner,$(HANDOFF_CORNERS),ctu_$(corner).lib=liberty_$(corner)) ctu.gds=gds \
     $(foreach file,$(notdir $(HANDOFF_TABLES)),$(file)=tables)
@@ -23,7 +44,7 @@ SIGNOFF_CHECKS += check-views check-views-fail
 # timing view of each corner in a session of its own, the GDS, the tables
 # and the manifest; logs and stage stamps stay in the work folder
 
-handoff: eco-gds
+handoff: $(HANDOFF_LAYOUT)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@$(STAGE) $(HANDOFF_WORK)/views \
 	    --inputs $(HANDOFF_FINAL)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/handoff.tcl \
@@ -43,15 +64,15 @@ handoff: eco-gds
 	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(HANDOFF_FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
 	    -- "cp $(HANDOFF_FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
 	@$(STAGE) $(HANDOFF_WORK)/tables \
-	    --inputs $(HANDOFF)/ctu.v $(BUILD)/stitch/chains.tsv $(HANDOFF_FINAL)/ctu.def doc/plan.rst \
+	    --inputs $(HANDOFF)/ctu.v $(HANDOFF_CHAINS) $(HANDOFF_FINAL)/ctu.def doc/plan.rst$(if $(HANDOFF_SPARES), $(HANDOFF_SPARES)) \
 	        scripts/handoff_tables.py scripts/check_scan.py scripts/netlist.py scripts/cell_models.py \
 	    --outputs $(HANDOFF_TABLES) \
-	    -- "python3 scripts/handoff_tables.py scan --netlist $(HANDOFF)/ctu.v --chains $(BUILD)/stitch/chains.tsv \
+	    -- "python3 scripts/handoff_tables.py scan --netlist $(HANDOFF)/ctu.v --chains $(HANDOFF_CHAINS) \
 	            --platform $(PLATFORM_DIR) --macro-models $(MACRO_MODELS) --out $(HANDOFF)/scan_chains.tsv \
 	            > $(HANDOFF_WORK)/tables.log 2>&1 \
 	        && python3 scripts/handoff_tables.py macros --def $(HANDOFF_FINAL)/ctu.def --plan doc/plan.rst \
-	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1"
-	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' '$(ECO_BUILD)/*/*.stamp.json' \
+	            --out $(HANDOFF)/macros.tsv >> $(HANDOFF_WORK)/tables.log 2>&1$(HANDOFF_SPARE_TABLE)"
+	@python3 scripts/handoff_tables.py manifest --folder $(HANDOFF) --stamps '$(HANDOFF_WORK)/*.stamp.json' '$(HANDOFF_BUILD)/*/*.stamp.json'$(HANDOFF_LAYOUT_OPTION) \
 	    --stage $(foreach pair,$(HANDOFF_STAGES),$(firstword $(subst =, ,$(pair)))=$(HANDOFF_WORK)/$(lastword $(subst =, ,$(pair))).stamp.json)
 
 # View check: pins, size, and the port arcs of the Liberty view against the

@@ -17,7 +17,8 @@ GRADE_CORE := 306.774 230.04
 GRADE_VARS := BUILD=$(GRADE_BUILD) DESIGN_JSON=grade/design_1g1.json PERIOD_PS=909 \
     CORE_SIZE="$(GRADE_CORE)" MACRO_CLOCK_LEAD=50 SPARE_GROUPS="11x4 6"
 
-.PHONY: grade-sources grade-place grade-gds grade-picture grade-signoff grade-paths grade-early eco-bench-pulses
+.PHONY: grade-sources grade-place grade-gds grade-picture grade-signoff grade-paths grade-early eco-bench-pulses \
+        grade-handoff grade-check-views grade-check-views-fail
 
 # Copy of the sources with the patches applied, and the vectors of the reset
 # run, which the patched generator extends
@@ -55,6 +56,26 @@ eco-bench-pulses: eco-sources grade-sources
 	    || { echo "FAIL eco-bench-pulses: the grade's reset steps failed on the 1.1 RTL"; exit 1; }; \
 	echo "PASS eco-bench-pulses: the grade's reset steps pass on the 1.1 RTL"
 
+# Hand-off views of the grade, with its spare cells, and their check. The views
+# are made from the final layout as grade-gds left it, which is not a
+# prerequisite here: every stage command holds the thread count, so a call at
+# another THREADS would lay the grade out again.
+
+GRADE_HANDOFF := $(GRADE_BUILD)/handoff
+GRADE_HANDOFF_VARS := $(GRADE_VARS) HANDOFF_LAYOUT= HANDOFF_FINAL=$(GRADE_BUILD)/final \
+    HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_BUILD)/handoff-work HANDOFF_BUILD=$(GRADE_BUILD) \
+    HANDOFF_LAYOUT_STAMPS='$(GRADE_BUILD)/*/*.stamp.json' HANDOFF_CHAINS=$(GRADE_BUILD)/stitch/chains.tsv \
+    HANDOFF_SPARES=$(GRADE_BUILD)/place/spares.tsv
+
+grade-handoff:
+	@$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
+
+grade-check-views:
+	@$(MAKE) --no-print-directory check-views $(GRADE_HANDOFF_VARS)
+
+grade-check-views-fail:
+	@$(MAKE) --no-print-directory check-views-fail $(GRADE_HANDOFF_VARS)
+
 # Sign-off of the grade, then the project's own checks on its layout
 
 GRADE_SIGNOFF_OUT := build/signoff/ctu_1g1
@@ -63,7 +84,7 @@ GRADE_CHECK_VARS := $(GRADE_VARS) CHECK_DEF=$(GRADE_BUILD)/final/ctu.def CHECK_N
     SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) CHECKS_BUILD=build/checks-1g1 SPARES_BUILD=$(GRADE_BUILD) \
     POINTS_NETLIST=$(GRADE_BUILD)/final/ctu.v POINTS_DESIGN=$(GRADE_SRC)/design.json POINTS_BUILD=build/equiv-points-1g1
 GRADE_CHECKS := eco-bench-pulses check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan \
-    check-spares equivalence-points
+    check-spares equivalence-points grade-check-views grade-check-views-fail
 
 grade-signoff: grade-gds grade-picture
 	@mkdir -p $(dir $(GRADE_SIGNOFF_OUT))
