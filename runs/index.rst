@@ -35,6 +35,9 @@ run                         stage reached    WNS         TNS         hold       
 ``release_1_0``             release, PASS    36.1 ps     0           14.9 ps    5         0           37,933
 ``eco_reset``               ECO, sign-off    36.1 ps     0           14.9 ps    5         0           37,933
 ``release_1_1``             release, PASS    36.1 ps     0           14.9 ps    5         0           37,933
+``ctu_1g1`` (trial)         sign-off timing  56.0 ps     0           14.8 ps    11        0           38,076
+``ctu_1g1`` (density)       global route     -75.3 ps    -35.6 ns    15.0 ps    0         --          38,198
+``ctu_1g1``                 sign-off, PASS   43.1 ps     0           12.4 ps    14        0           38,129
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -43,7 +46,10 @@ ran from ``out_ready`` to ``in_ready`` through logic that the real top does
 not have. ``eco_reset`` and ``release_1_1`` are the ECO'd layout of release
 1.1, which adds one gate to that of ``release_1_0``; its overflow is that of
 the 1.0 global route, since the ECO routed three nets alone, and its area
-grows by 0.09 um2.
+grows by 0.09 um2. The ``ctu_1g1`` rows are the 1.1 GHz grade, timed at 909
+ps: a trial without spare cells, whose sign-off ran the timing checks only,
+a trial at a lower placement density, judged at global route, and the
+grade's layout. Their area is that of global routing.
 
 Records of checks that stand beside the runs:
 
@@ -62,4 +68,5 @@ record                   what it holds
 ``own_checks``           the project's own checks and their bad inputs
 ``eco_reset``            the reset ECO of release 1.1: the failing bench run on the 1.0
                          RTL, the change, the cells and nets, timing and frozen check
+``ctu_1g1_paths``        the worst paths of the 1.1 GHz grade, and what limits its margin
 =======================  ==============================================================

@@ -18,6 +18,25 @@ ctu,setup_slack_ns,0.036082
 ctu,synth_cells,54763
 ctu,timed_endpoints,84776
 ctu,wire_length_um,1.0787e+06
+ctu_1g1,bench_busy_end_ns,64952
+ctu_1g1,bench_busy_start_ns,3189
+ctu_1g1,bench_latency_cycles,296
+ctu_1g1,bench_mbist_cycles,5132
+ctu_1g1,bench_sweep_cycles,22602
+ctu_1g1,bench_update_cycles,248
+ctu_1g1,cell_area_um2,10756.1
+ctu_1g1,core_area_um2,70570.3
+ctu_1g1,die_area_um2,71734.5
+ctu_1g1,excepted_endpoints,8
+ctu_1g1,exceptions,11
+ctu_1g1,hold_slack_ns,0.012353
+ctu_1g1,max_delays_ns,1
+ctu_1g1,period_ns,0.909
+ctu_1g1,power_mw,195.708
+ctu_1g1,setup_slack_ns,0.043064
+ctu_1g1,synth_cells,57422
+ctu_1g1,timed_endpoints,84662
+ctu_1g1,wire_length_um,1.08234e+06
 ctu_eco,bench_busy_end_ns,71376
 ctu_eco,bench_busy_start_ns,3504
 ctu_eco,bench_latency_cycles,296
