@@ -493,3 +493,85 @@ Release 1.1 changes the RTL in one line of ``ctu_reset_sync``, for review
 finding R20 and the failing ``reset`` run of its bench. The change stands as
 a patch in ``eco/`` on the frozen RTL and was made on the routed layout of
 release 1.0 by a functional ECO, so no port, pin or placed cell moved.
+
+The 1.1 GHz grade (section The 1.1 GHz grade) takes release 1.1's RTL
+unchanged and lays it out again at 909 ps on release 1.0's outline.
+
+The 1.1 GHz grade
+-----------------
+
+The grade is a second part of the block for the same slot in the SoC. It
+keeps release 1.1's RTL, ports, pins and pin order, outline, macro places,
+modes, scan and MBIST, and clocks ``func`` and ``mbist`` at 909 ps with the
+same uncertainty and derates. Scan shift stays at 100 MHz. The link budgets
+stay in picoseconds, because the neighbours' delays do not shrink with the
+clock: 400 ps on the west edge and on the south inputs, 500 ps on the east
+edge and on ``scan_out``. The cycle budgets are those of section Throughput
+and latency targets, in cycles.
+
+Timing plan
+~~~~~~~~~~~
+
+Every path class of release 1.1 loses 91 ps at 909 ps. The table gives each
+class's worst setup slack in release 1.1 at 1.0 GHz (run records
+``ctu_signoff`` and ``ctu_paths``), what it would read at 909 ps unchanged,
+the change that gives it margin, and the grade's figure at sign-off (run
+record ``ctu_1g1``, SS for setup, FF for hold).
+
+=============================  ==========  ==========  =============================================  ==========
+path class                     1.1 at 1.0  unchanged   change for the grade                           grade
+=============================  ==========  ==========  =============================================  ==========
+``out_ready`` into the output  36.1 ps     -55 ps      synthesis and repair at 909 ps: every cell     54.5 ps
+register                                               behind the port buffer SLVT but one hold
+                                                       buffer, 225 ps from the pin to D against 315
+lane product and accumulate    71.0 ps     -20 ps      synthesis at 909 ps, no RTL change             53.7 ps
+solver, first product from     over 75.7   over -15    synthesis at 909 ps, no RTL change             43.0 ps
+the lanes' S registers         ps          ps
+reciprocal remainder           75.7 ps     -15 ps      synthesis at 909 ps, two radix-4 steps a       61.5 ps
+                                                       cycle as before
+into the macros                109.3 ps    18 ps       macro clock lead cut from 100 to 50 ps         109.9 ps
+out of the macros              353.8 ps    263 ps      the same 50 ps, taken from this side           126.0 ps
+memory collars                 109.3 ps    18 ps       as into the macros                             108.2 ps
+hold, every mode               14.9 ps     14.9 ps     the same 15 ps repair margin                   12.4 ps
+=============================  ==========  ==========  =============================================  ==========
+
+Synthesis closes the lanes and the solver at the new clock without a
+pipeline change. At 1.0 GHz it stopped where the paths met 1.0 ns, and at
+909 ps it maps the carry-resolve of ``product3`` and the reciprocal's
+remainder with faster adders, for 57,442 cells instead of 54,783 (5% more).
+The placed design of the grade meets 909 ps with 14.4 ps to spare before the
+clock tree, with scan flops, clock gates, derates and uncertainty in. The
+solver's first product, from ``s00`` and ``s01`` of the lane array into
+``sum1``, now limits setup, and it did not appear among release 1.1's worst
+paths.
+
+The ``out_ready`` path needed no change beyond the repair at the new clock.
+Valid/ready forbids registering it (review finding R6), and its budget of
+500 ps belongs to the SoC. A later clock on ``out_word`` was not needed, so
+the output register keeps the clock of its neighbours.
+
+The macro clock lead of 100 ps at SS was set for the read paths out of the
+macros, which kept 354 ps at 1.0 GHz. Cut to 50 ps (47.8 ps at SS and 25.9
+ps at FF, one delay buffer instead of five), it gives the paths into the
+macros the 50 ps that they lose, and the read paths keep 126 ps. Hold into
+the macros at FF, which a later macro clock makes shorter (review finding
+R12), keeps 27.9 ps, at the write enable of D1.
+
+No register is added, so no pipeline stage changes a phase or a slot. Phase
+E keeps its write-back 9 cycles behind the read (``wb_pipe``), the
+reciprocal keeps its 4 cycles, and the update takes 248 cycles, the latency
+296, the sweep 22,602 and MBIST 5,132, as in release 1.1. The cycle table of
+section Phases and cycle budget holds as it stands. In time, an update takes
+225 ns and the latency is 269 ns. No collar gains a register, so the 32
+chains keep their 12,327 flops, 385 or 386 a chain.
+
+Sources
+~~~~~~~
+
+Releases 1.0 and 1.1 must still build from main to the same final DEFs, so
+the grade changes no file of ``rtl/`` or ``tb/``. Its sources are a copy with
+release 1.1's patches and the grade's own bench steps applied, as release
+1.1's are (``grade/``). A later change of the grade's RTL would be a patch
+on that copy. A parameter with the released netlist as its default would
+serve too, but the bench instantiates the block without parameters, so the
+grade would need a define in its design description to set it.
