@@ -198,9 +198,12 @@ removed, moved and resized cells to 0.
 Not checked
 -----------
 
-- The bench generates no pulse shorter than one period, and none of its new
-  pulses falls while the engine is in an update or MBIST runs. Such pulses
-  were tried once outside the committed bench and passed on the patched RTL.
+- The 1.1 bench generates no pulse shorter than one period, and none of its
+  new pulses falls while the engine is in an update or MBIST runs. The 1.1
+  GHz grade's reset steps add both, and ``make eco-bench-pulses`` runs them
+  on release 1.1's RTL, where they pass (run ``ctu_1g1``). An earlier
+  version of this record said that such pulses had been tried outside the
+  committed bench; no committed run supported that.
 - The bench does not bound the time for ``in_ready`` to rise after a reset,
   since the specification gives no upper bound; it was seen at edge L+4.
 - Fill cells are outside sign-off's frozen comparison; the fill changes are
