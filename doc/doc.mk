@@ -7,7 +7,7 @@ DOC_LAYOUT := build/ctu/final
 DOC_SIGNOFF := build/signoff/ctu
 DOC_BUILD := build/integration
 
-.PHONY: pins clock-latency ir-wide
+.PHONY: pins clock-latency ir-wide grade-ir-wide grade-clock-latency
 
 # Pin table from the final DEF
 
@@ -42,17 +42,27 @@ clock-latency:
 	@cut -f1-6 $(DOC_BUILD)/clock_latency.tsv | column -t
 
 # Static IR drop with the feed points on each M9 pin FEED_SPACING times as
-# far apart as in the sign-off configuration. FEED_SPACING=5 leaves one point
-# in the middle of each pin.
+# far apart as in the sign-off configuration FEED_CONFIG. FEED_SPACING=5
+# leaves one point in the middle of each pin.
 
 FEED_SPACING := 2
 FEED_RUN := wide
+FEED_CONFIG := signoff/ctu.toml
 
 ir-wide:
 	@mkdir -p $(DOC_BUILD)
-	python3 scripts/feed_config.py signoff/ctu.toml --spacing $(FEED_SPACING) --out $(DOC_BUILD)/ctu_$(FEED_RUN).toml
+	python3 scripts/feed_config.py $(FEED_CONFIG) --spacing $(FEED_SPACING) --out $(DOC_BUILD)/ctu_$(FEED_RUN).toml
 	signoff run $(DOC_BUILD)/ctu_$(FEED_RUN).toml --only power,ir --out $(DOC_BUILD)/ir_$(FEED_RUN) \
 	    > $(DOC_BUILD)/ir_$(FEED_RUN).log 2>&1; status=$$?; \
 	grep -h "Percentage drop" $(DOC_BUILD)/ir_$(FEED_RUN)/ir/*.log; tail -3 $(DOC_BUILD)/ir_$(FEED_RUN).log; exit $$status
+
+# The same for the 1.1 GHz grade, on its layout and sign-off
+
+grade-ir-wide:
+	@$(MAKE) --no-print-directory ir-wide FEED_CONFIG=signoff/ctu_1g1.toml FEED_RUN=grade_wide
+
+grade-clock-latency:
+	@$(MAKE) --no-print-directory clock-latency PERIOD_PS=909 DOC_LAYOUT=build/ctu_1g1/final \
+	    DOC_SIGNOFF=build/signoff/ctu_1g1 DOC_BUILD=build/integration-1g1
 
 .DEFAULT_GOAL := $(doc_default_goal)

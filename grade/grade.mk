@@ -40,8 +40,10 @@ grade-place: grade-sources
 grade-gds: grade-sources
 	@$(MAKE) --no-print-directory gds $(GRADE_VARS)
 
+# The routed picture, also copied for the README
 grade-picture: grade-sources
 	@$(MAKE) --no-print-directory final_picture $(GRADE_VARS)
+	@cp $(GRADE_BUILD)/final/ctu_final.png doc/ctu_1g1_final.png
 
 # The grade's reset steps on release 1.1's RTL at 1.0 GHz, which must pass
 
