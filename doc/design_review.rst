@@ -6,7 +6,8 @@ design work began, by reading and hand calculation. Each finding below had a
 failing case worked through the plan, and the plan was corrected. A second
 reading of the corrected plan found four more cases (R15 to R18), which were
 settled in the specification before the RTL was written. R19 came from the
-layout and R20 from a simulation of release 1.0's RTL. The last column
+layout and R20 from a simulation of release 1.0's RTL. R21 to R25 were
+worked through for the 1.1 GHz grade before its layout. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -168,3 +169,55 @@ run ``ctu_signoff`` in the run records.
        is low, by a functional ECO of one gate on the 1.0 layout.
      - bench run ``test=reset`` of release 1.1, which fails on the 1.0 RTL
        (``make eco-bench-frozen``); run ``eco_reset``
+   * - R21
+     - At 909 ps with the 500 ps budget, release 1.1's ``out_ready`` path
+       into ``out_word`` and ``out_valid`` reads about -55 ps, and
+       valid/ready forbids a register on it (R6).
+     - serious
+     - The grade's synthesis and repair at 909 ps put the path's cells on
+       SLVT but the port buffer and one hold buffer, 225 ps from the pin to
+       the register against 315 ps. The budget and the output register's
+       clock are unchanged.
+     - sign-off timing of the grade, ``out_ready`` endpoints at 54.5 ps or
+       more (run ``ctu_1g1``)
+   * - R22
+     - Port budgets scaled with the period (40% and 50% of 909 ps) would
+       give the block 36 ps and 45 ps more than its neighbours, whose delays
+       do not shrink with the clock.
+     - serious
+     - The grade keeps 400 ps and 500 ps in its constraints, and its limits
+       state them in ns.
+     - sign-off's sdc check against the grade's limits (run ``ctu_1g1``)
+   * - R23
+     - At 909 ps the paths into the macros keep about 18 ps against their
+       50 ps margin, because the macro clocks lead the registers by 112 ps.
+       A register added in a collar ahead of its BIST mux makes March C-
+       compare the wrong cycle, and adds flops to 32 chains that hold 12,327
+       of 16,000.
+     - serious
+     - The macro clock lead is cut from 100 ps to 50 ps, and no collar
+       gains a register.
+     - ``check-macro-paths`` on the grade (109.9 ps in, 126.0 ps out), hold
+       into the macros at FF 27.9 ps, bench runs ``test=mbist`` and
+       ``test=mbist_fault_one``, ``check-scan`` (run ``ctu_1g1``)
+   * - R24
+     - One more stage on the phase E loop moves the write-back onto a read
+       slot of the same single-port bank, since the write-back follows the
+       read by 9 cycles. A stage in the reciprocal costs about 4 cycles of
+       phase C, out of 12 spare update cycles.
+     - serious
+     - No stage is added. Synthesis at 909 ps closes the lanes and the
+       reciprocal, so the cycle table stands.
+     - bench run ``test=workload`` at 0.909 ns: update 248 cycles, latency
+       296 (run ``ctu_1g1``)
+   * - R25
+     - The workload power rises with the clock, from 178.2 mW to 195.7 mW,
+       while the integration notes allow the SoC's straps at twice
+       sign-off's pitch, where release 1.0 already reads 2.84% on VDD.
+     - serious
+     - The grade keeps the block's grid and is stated as a drop-in only
+       where the SoC's straps cross it every 46 um, where it reads 2.78% on
+       VDD. At 92 um it reads 3.11%, over the 3% limit, so the integration
+       notes ask for the finer pitch.
+     - sign-off's IR check of the grade (run ``ctu_1g1``) and
+       ``make grade-ir-wide`` (integration notes, section The 1.1 GHz grade)

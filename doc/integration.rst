@@ -15,6 +15,8 @@ and its sign-off (final DEF with SHA-256 ``ff4ce5b4...``). Those of sections
 Clock and Power were measured on that layout in run ``integration``; the ECO
 leaves the clock tree, the placement and the grid as they were. The make
 target named with each table makes it again after the layout is rebuilt.
+Release 2.0 adds a second part, the 1.1 GHz grade, for the same slot, and
+section The 1.1 GHz grade says what differs for it.
 
 Views
 -----
@@ -261,6 +263,114 @@ packets but holds an anchor or delta header, and everything behind it, until
 MBIST is done. Send no anchor or delta before ``mbist_done``, so that your
 status reads are not held behind one. March C- overwrites the inverses, so
 send every sub-band's anchor again after the run.
+
+The 1.1 GHz grade
+-----------------
+
+The grade is release 1.1's RTL laid out again with a 909 ps clock on release
+1.0's outline, pins and macro places, with spare cells for later ECOs. It
+fits the same place in your floorplan, and everything above holds for it
+except what this section gives. Its figures come from its first layout and
+sign-off (run record ``ctu_1g1``).
+
+Clock, cycles and boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``clk`` at 909 ps in ``func`` and ``mbist``, and at 100 MHz in scan
+shift, with the uncertainty of release 1.1. The cycle counts are release
+1.1's, so the times shrink with the period:
+
+=========================================  ============  ==========  ==========
+figure                                     cycles        at 1.0 GHz  at 1.1 GHz
+=========================================  ============  ==========  ==========
+update, four lanes                         248           248 ns      225 ns
+latency, last factor word to last output   296           296 ns      269 ns
+sweep of 91 sub-bands                      22,602        22.6 us     20.5 us
+MBIST                                      5,132         5.1 us      4.7 us
+=========================================  ============  ==========  ==========
+
+The port budgets stay in picoseconds: 400 ps on the input link and the south
+inputs, 500 ps on the output link, ``out_ready`` and ``scan_out``. The block
+therefore keeps a smaller share of the shorter period, and your side of each
+link keeps the delay that it had at 1.0 GHz.
+
+The grade's clock tree is shorter than release 1.1's, and its macros lead
+the registers by about 57 ps at SS instead of 112 ps. Balance your tree to
+the grade's own insertion delay (``make grade-clock-latency``):
+
+======  =========  =======  ========  =========  ========
+corner  sinks      count    min (ps)  mean (ps)  max (ps)
+======  =========  =======  ========  =========  ========
+SS      registers  9,865    270.3     280.7      296.6
+SS      macros     20       219.4     223.3      230.6
+FF      registers  9,865    164.0     172.1      181.1
+FF      macros     20       137.6     141.1      148.6
+======  =========  =======  ========  =========  ========
+
+Views
+~~~~~
+
+``make grade-handoff`` writes the grade's views under
+``build/ctu_1g1/handoff/``, with the files of section Views and a table of
+spare cells, and ``make grade-check-views`` checks them. The abstract is the
+same file as release 1.1's, so the die, every pin and its shape, the supply
+straps and the M7 reservation are unchanged. The other views change:
+
+======================  ==========================================================
+view                    change from release 1.1
+======================  ==========================================================
+``ctu_func.sdc``,       clock period 909 ps, port budgets unchanged in ps
+``ctu_mbist.sdc``
+``ctu_slow.lib``,       written at 909 ps, ``minimum_period`` 878.7 ps at SS and
+``ctu_fast.lib``        525.4 ps at FF, area 37,242.983 um2
+``ctu.v``               a new netlist, with 560 spare cells and ties
+``scan_chains.tsv``     the same 32 chain lengths and polarities, in a new order
+``spare_cells.tsv``     new
+======================  ==========================================================
+
+Because the tree is shorter, the port arcs of the Liberty views move. At
+20 ps slews and 5 fF loads (10 fF on ``out_``), clock-to-out falls by 95 ps
+at SS in the median (200 ps at most, ``scan_out[12]``), input setup grows by
+48 ps (109 ps at most, ``in_data[6]``), and input hold falls by 61 ps. Take
+the grade's arcs from its own views. Against the flat netlist, every port arc
+agrees within 2.4 ps at SS and 2.5 ps at FF, and ``rst_n`` meets its 1,000 ps
+bound with 800.0 ps to spare at SS. Generate the grade's scan patterns from
+its own netlist and ``scan_chains.tsv``.
+
+Spare cells
+~~~~~~~~~~~
+
+``spare_cells.tsv`` lists 560 spare cells in 56 groups with their group,
+region and place in the final layout: 44 groups over the middle band and 6
+along each of the west and east edges, beside the link registers. Each group
+holds two NAND2x1, two NOR2x1, two INVx2, an AOI21x1, an OAI21x1 and an
+AO22x1, which stands in for a mux, all RVT, with every input on the group's
+TIELOx1 and every output open. They are named ``spare_<group>_<kind><n>``.
+They have no flop, so scan, the X check and the equivalence of the netlist
+are unaffected. They count in the views' area (49.0 um2).
+
+Power
+~~~~~
+
+The workload draws 195.7 mW at 909 ps, against 178.2 mW at 1.0 GHz, and the
+macros count 5.5 mW and 1.65 mW while accessed. With the feed of section
+Power the drop reads:
+
+================================  ============  ==========  ==========
+feed of each M9 pin               strap pitch   VDD drop    VSS drop
+================================  ============  ==========  ==========
+five points (sign-off)            46 um         2.78%       2.06%
+three points                      92 um         3.11%       2.23%
+================================  ============  ==========  ==========
+
+``make grade-ir-wide`` gives the second row. At 46 um the grade meets the 3%
+of the specification with 0.22 points to spare on VDD, and at 92 um it misses
+by 0.11 points. The grade is therefore a drop-in for release 1.0 and 1.1 only
+where your Pad straps cross the block every 46 um, as section Power
+describes. If your grid runs them every 92 um, which holds for releases 1.0
+and 1.1, the grade needs a finer grid of your own over it, or a new block
+grid. As for the other parts, the drop is worst at the weights macro W near
+the south edge.
 
 Estimates
 ---------
