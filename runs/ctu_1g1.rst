@@ -131,6 +131,30 @@ check                    result
 Hold into the macros at FF keeps 27.9 ps, at the write enable of D1, in a
 timing session with sign-off's FF parasitics.
 
+Integration figures
+-------------------
+
+``make grade-clock-latency`` read the grade's final database with sign-off's
+parasitics, one corner a session, and ``make grade-ir-wide`` ran sign-off's
+power and IR checks with the feed points on each M9 pin twice as far apart
+(92 um), on the same layout:
+
+.. code-block:: text
+
+   corner  sinks      count  min_ps  mean_ps  max_ps
+   slow    registers  9865   270.3   280.7    296.6
+   slow    macros     20     219.4   223.3    230.6
+   fast    registers  9865   164.0   172.1    181.1
+   fast    macros     20     137.6   141.1    148.6
+
+   Percentage drop  : 3.11 %      (VDD)
+   Percentage drop  : 2.23 %      (VSS)
+   FAIL  ir           1 of 2 items passed, 659 s
+
+At sign-off's pitch of 46 um the drop is 2.78% on VDD and 2.06% on VSS, so
+the 3% holds only at that pitch. The worst point at either pitch is the
+weights macro W, near the south edge.
+
 Not checked
 -----------
 
