@@ -5,7 +5,7 @@ import argparse
 import re
 from collections import Counter
 
-from checking import Checker, guarded, need
+from checking import Checker, def_section as section, guarded, need
 
 ORIENTS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
@@ -23,16 +23,6 @@ def turn(box, orient):
     corners = [change(box[0], box[1]), change(box[2], box[3])]
     return [min(c[0] for c in corners), min(c[1] for c in corners),
             max(c[0] for c in corners), max(c[1] for c in corners)]
-
-
-def section(text, name):
-    start = re.search(rf"^{name}\b[^;]*;", text, re.M)
-    if not start:
-        return None
-    end = re.search(rf"^END {name}\b", text[start.end():], re.M)
-    if not end:
-        raise ValueError(f"section {name} has no end")
-    return text[start.end():start.end() + end.start()]
 
 
 def statements(body):

@@ -7,7 +7,7 @@ import re
 from collections import Counter, defaultdict
 
 from cell_models import kit_files, read_ports
-from checking import Checker, guarded, need
+from checking import Checker, def_section, guarded, need
 
 SPARE = re.compile(r"^spare_([A-Za-z0-9]+)_(?:(tie)|([a-z]+)(\d+))$")
 RVT = re.compile(r"_ASAP7_75t_R$")
@@ -17,13 +17,10 @@ REGIONS = ("middle", "west", "east")
 
 
 def section(text, name):
-    start = re.search(rf"^{name}\b[^;]*;", text, re.M)
-    if not start:
+    body = def_section(text, name)
+    if body is None:
         raise ValueError(f"no {name} section")
-    end = re.search(rf"^END {name}\b", text[start.end():], re.M)
-    if not end:
-        raise ValueError(f"section {name} has no end")
-    return text[start.end():start.end() + end.start()]
+    return body
 
 
 def statements(body):

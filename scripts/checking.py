@@ -1,11 +1,23 @@
 """Verdicts and runs shared by the project's own checks"""
 
 import os
+import re
 import shlex
 import subprocess
 import sys
 import time
 import traceback
+
+
+def def_section(text, name):
+    """Body of a DEF section, or None where the DEF has none"""
+    start = re.search(rf"^{name}\b[^;]*;", text, re.M)
+    if not start:
+        return None
+    end = re.search(rf"^END {name}\b", text[start.end():], re.M)
+    if not end:
+        raise ValueError(f"section {name} has no end")
+    return text[start.end():start.end() + end.start()]
 
 
 class Checker:
