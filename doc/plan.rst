@@ -536,9 +536,12 @@ hold, every mode               14.9 ps     14.9 ps     the same 15 ps repair mar
 =============================  ==========  ==========  =============================================  ==========
 
 Synthesis closes the lanes and the solver at the new clock without a
-pipeline change. At 1.0 GHz it stopped where the paths met 1.0 ns, and at
-909 ps it maps the carry-resolve of ``product3`` and the reciprocal's
-remainder with faster adders, for 57,442 cells instead of 54,783 (5% more).
+pipeline change. At 1.0 GHz it stopped where the paths met 1.0 ns. At 909 ps
+it maps them with shallower logic, for 57,442 cells instead of 54,783 (5%
+more): the 100 worst paths of the lanes have 10 to 29 stages and 688 ps of
+cell delay, against 25 to 31 and 749 ps in release 1.1, and those of the
+solver 13 to 24 and 685 ps, against 22 to 31 and 761 ps, with less SLVT
+(run records ``ctu_paths`` and ``ctu_1g1_paths``).
 The placed design of the grade meets 909 ps with 14.4 ps to spare before the
 clock tree, with scan flops, clock gates, derates and uncertainty in. The
 solver's first product, from ``s00`` and ``s01`` of the lane array into

@@ -19,9 +19,11 @@ Synthesis at the new clock
 
 Synthesis of the unchanged RTL at 909 ps gave 57,442 cells, against 54,783 at
 1.0 ns, and its estimate of the layout met the clock with 6 ps to spare. At
-1.0 ns it had stopped where the paths met 1.0 ns. At 909 ps it maps the
-carry-resolve of ``product3`` and the reciprocal's remainder with faster
-adders, so the lanes and the solver needed no pipeline change. The placed
+1.0 ns it had stopped where the paths met 1.0 ns. At 909 ps it maps them
+with shallower logic: the worst paths of the lanes have 688 ps of cell delay
+and those of the solver 685 ps, against 749 and 761 ps in release 1.1, with
+fewer stages and less SLVT (run record ``ctu_1g1_paths``). The lanes and
+the solver therefore needed no pipeline change. The placed
 design then met 909 ps with 14.2 ps to spare before the clock tree, with scan
 flops, clock gates, derates and uncertainty in, well inside the 45 ps that
 were allowed for.
