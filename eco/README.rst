@@ -15,12 +15,15 @@ file                content
                     the bench and in the vector generator, whose new steps
                     write the ``reset`` vectors into the copy
 ``design_*.json``   the design description for sign-off: the patched RTL, or
-                    the frozen RTL, each under the patched bench
+                    the frozen RTL, each under the patched bench, or the
+                    patched RTL under the 1.1 GHz grade's bench (``pulses``)
 ==================  ==========================================================
 
 ``signoff/ctu_eco.toml`` signs off the ECO'd layout and takes the patched RTL
 by default; ``-D rtl=frozen`` runs the 1.1 bench on the 1.0 RTL, which
-``make eco-bench-frozen`` requires to fail. To change a patch, edit the copy
+``make eco-bench-frozen`` requires to fail, and ``-D rtl=pulses`` runs the
+grade's reset steps on the patched RTL, which ``make eco-bench-pulses``
+requires to pass. To change a patch, edit the copy
 under ``build/ctu_eco/src/`` and write the difference against the frozen
 file again, with paths ``a/rtl/...`` and ``b/rtl/...`` for ``patch -p1``.
 The record of the ECO is the run record ``eco_reset``.
