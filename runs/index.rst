@@ -38,6 +38,7 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_1g1`` (trial)         sign-off timing  56.0 ps     0           14.8 ps    11        0           38,076
 ``ctu_1g1`` (density)       global route     -75.3 ps    -35.6 ns    15.0 ps    0         --          38,198
 ``ctu_1g1``                 sign-off, PASS   43.1 ps     0           12.4 ps    14        0           38,129
+``release_2_0``             release, PASS    43.1 ps     0           12.4 ps    14        0           38,129
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -49,7 +50,9 @@ the 1.0 global route, since the ECO routed three nets alone, and its area
 grows by 0.09 um2. The ``ctu_1g1`` rows are the 1.1 GHz grade, timed at 909
 ps: a trial without spare cells, whose sign-off ran the timing checks only,
 a trial at a lower placement density, judged at global route, and the
-grade's layout. Their area is that of global routing.
+grade's layout. Their area is that of global routing. ``release_2_0`` is
+the grade's release run, beside which releases 1.0 and 1.1 were rebuilt and
+signed off again with their recorded DEFs.
 
 Records of checks that stand beside the runs:
 

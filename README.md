@@ -9,7 +9,9 @@ inverter anchors at DMRS symbols, and streams the updated inverses to the
 MU-MIMO detector. It is one flat ASAP7 block at 1.0 GHz: 54,763 cells and 20
 SRAM macros, with full scan and memory BIST. Release 1.1 is release 1.0's
 routed layout with one gate added by a functional ECO that holds the ports
-in reset through the core's reset.
+in reset through the core's reset. Release 2.0 adds a second part for the
+same slot, the 1.1 GHz grade: release 1.1's RTL laid out again at 909 ps on
+release 1.0's outline, pins and macro places, with 504 spare cells.
 
 ![floorplan](doc/ctu_floorplan.png)
 
@@ -22,44 +24,76 @@ the solver and the control, with each memory collar in its macro's pin
 channel. The input link's pins are on the west edge, the output link's on the
 east edge, and the clock, reset, strobe, test and scan pins on the south
 edge. The routed layout of release 1.1 is in
-[doc/ctu_final.png](doc/ctu_final.png), drawn by `make eco-picture`.
+[doc/ctu_final.png](doc/ctu_final.png), drawn by `make eco-picture`, and
+that of the 1.1 GHz grade, with the same macros and pins, in
+[doc/ctu_1g1_final.png](doc/ctu_1g1_final.png), drawn by
+`make grade-picture`.
 
 Targets and results
 -------------------
 
-The sign-off figures are those of release 1.1, the ECO'd layout: its
-sign-off was recorded in `runs/signoff.csv` (rows `ctu_eco`) at commit
-`1aa680f` and repeated by the release run `release_1_1`. They equal those of
-release 1.0 (run `ctu_signoff`, closure layout, RTL of commit `15833d1`, flow
-of commit `c540259`) in every row but the reset's. The bench figures come
-from the 1.1 bench on the patched RTL, and equal those of 1.0.
+The figures of release 1.1 are those of its ECO'd layout: its sign-off was
+recorded in `runs/signoff.csv` (rows `ctu_eco`) at commit `1aa680f` and
+repeated by the release run `release_1_1`. They equal those of release 1.0
+(run `ctu_signoff`, closure layout, RTL of commit `15833d1`, flow of commit
+`c540259`) in every row but the reset's. The figures of the 1.1 GHz grade
+come from its first layout, built with the flow of commit `d7ee22f`, whose
+sign-off was recorded as the rows `ctu_1g1` at commit `a3a8f50` (run
+`ctu_1g1`) and repeated by the release run `release_2_0`. The grade's limits
+are release 1.1's with the clock at 909 ps, the link budgets in ps and the
+macro power scaled with the clock. Bench figures of both come from the 1.1
+bench and the grade's reset steps on the same RTL.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, every mode, SS to FF | 1.0 GHz, 5% OCV | setup +36.1 ps at SS, hold +14.9 ps at FF | `eco_reset`, `release_1_1` |
-| scan shift | 100 MHz | setup +4.60 ns (to `scan_out`), hold +14.9 ps | `eco_reset`, `release_1_1` |
-| reset | a reset clears every packet, and no port moves while the logic behind it is in reset | ports held low from the third edge that samples `rst_n` low until the core leaves reset; any pulse that one edge samples is a whole reset; 2 cycles minimum | bench `test=reset` (1.1), `eco_reset` |
-| ECO on the 1.0 layout | only what the change needs | 1 cell added, 3 nets rerouted, no cell moved, removed or resized; ports, pins, outline, placement and clock tree unchanged | `eco_reset`, sign-off `frozen` |
-| update, four lanes | 260 cycles | 248 | bench `test=workload` |
-| latency, last factor word to last output word | 340 cycles | 296 | bench `test=workload` |
-| sweep of 91 sub-bands | 35,700 cycles | 22,602 | bench `test=workload` |
-| MBIST, March C- on 20 macros, 10 at once | 10,000 cycles | 5,132 | bench `test=mbist` |
-| per-macro MBIST pass/fail | one bit per macro | each of the 20 bits tied to its own macro | `mbist_bits` |
-| macro path setup slack in `func` at SS | 50 ps | 109.3 ps into, 353.8 ps out of the macros, all 20 timed | `release_1_1`, `check-macro-paths` |
-| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | `release_1_1`, `check-scan` |
-| cells | about 50,000 | 54,763 after synthesis, `LANES` = 4 | `synthesis` |
-| outline | die at most 71,735 um2 | 308.934 x 232.200 um, 71,734 um2 | `release_1_1` |
-| SLVT share | at most 25% | 13.98% | `release_1_1`, `check-vt` |
-| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | `eco_reset`, `release_1_1` |
-| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | `release_1_1`, `check-m7` |
-| DRC, LVS | no error beyond a stock block's | none | `release_1_1` |
-| RTL to netlist | proved equal | all proved, two of them by the project's own proof; the ECO'd netlist against the patched RTL and its resynthesis | `release_1_1`, `equivalence` |
-| hand-off views | agree with the layout | pins and size equal; port arcs within 2.9 ps at SS, 3.1 ps at FF of the flat netlist | `handoff_views`, section Release 1.1; `release_1_1` |
-| coverage | 90% lines and branches | 100% lines, 99.8% branches | `release_1_1` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `release_1_1` |
+| target | limit | release 1.1, 1.0 GHz | grade, 1.1 GHz | run |
+|---|---|---|---|---|
+| clock, every mode, SS to FF | 1.0 GHz or 1.1 GHz, 5% OCV | setup +36.1 ps at SS, hold +14.9 ps at FF | setup +43.1 ps at SS, hold +12.4 ps at FF | `release_1_1`; `ctu_1g1`, `release_2_0` |
+| scan shift | 100 MHz | setup +4.60 ns, hold +14.9 ps | setup +4.53 ns, hold +12.4 ps | as above |
+| port budgets | 400 ps west and south inputs, 500 ps east and `scan_out` | met | met, unchanged in ps | as above |
+| reset | a reset clears every packet, and no port moves while the logic behind it is in reset | ports held low from the third edge that samples `rst_n` low until the core leaves reset; 2 cycles minimum | the same, and pulses shorter than a period and resets during an update or MBIST pass | bench `test=reset`; `eco-bench-pulses` |
+| ECO on the 1.0 layout | only what the change needs | 1 cell added, 3 nets rerouted, nothing moved | -- | `eco_reset` |
+| update, four lanes | 260 cycles | 248 | 248 | bench `test=workload` |
+| latency, last factor word to last output word | 340 cycles | 296 | 296 | bench `test=workload` |
+| sweep of 91 sub-bands | 35,700 cycles | 22,602 | 22,602 | bench `test=workload` |
+| MBIST, March C- on 20 macros, 10 at once | 10,000 cycles | 5,132 | 5,132 | bench `test=mbist` |
+| per-macro MBIST pass/fail | one bit per macro | each of the 20 bits tied to its own macro | the same RTL | `mbist_bits` |
+| macro path setup slack in `func` at SS | 50 ps | 109.3 ps into, 353.8 ps out of the macros | 109.9 ps into, 126.0 ps out | `check-macro-paths` |
+| scan chains | at most 500 flops | 32 chains of 385 or 386, flushed in simulation | the same | `check-scan` |
+| spare cells | about 1% of the cells | none | 504 in 56 groups, tied, listed in the hand-off | `check-spares` |
+| cells | about 50,000 | 54,763 after synthesis | 57,422 after synthesis | `synthesis`; `ctu_1g1` |
+| outline, pins, pin order | die at most 71,735 um2; the grade in release 1.0's slot | 308.934 x 232.200 um, 71,734 um2 | the same, checked against release 1.0's DEF | sign-off `frozen` |
+| SLVT share | at most 25% | 13.98% | 14.04% | `check-vt` |
+| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | 2.78% VDD, 2.06% VSS | `release_1_1`; `ctu_1g1` |
+| power, workload | -- | 178.2 mW | 195.7 mW | sign-off `power` |
+| M7 reservation | 32 of 96 tracks free | no wire on them, no signal above M7 | the same | `check-m7` |
+| DRC, LVS | no error beyond a stock block's | none | none | sign-off |
+| RTL to netlist | proved equal | all proved, two of them by the project's own proof | the same | sign-off `equiv`, `rtl`; `equivalence-points` |
+| hand-off views | agree with the layout | port arcs within 2.9 ps at SS, 3.1 ps at FF of the flat netlist | within 2.4 ps at SS, 2.5 ps at FF; LEF equal to 1.1's | `handoff_views`; `grade-check-views` |
+| coverage | 90% lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 
 Status
 ------
+
+**Release 2.0** adds the 1.1 GHz grade to releases 1.0 and 1.1, which stay
+as they were. From a fresh clone of commit
+`c522861`, `make signoff` rebuilt release 1.0's layout and release 1.1's ECO
+to their final DEFs of before (`ff4ce5b4...`, `75f22321...`) and gave
+**SIGNOFF PASS** on both, then built the grade from the RTL and gave
+**SIGNOFF PASS** on it at 909 ps (`signoff/ctu_1g1.toml`), with every own
+check passing on all three layouts and the grade's hand-off folder and view
+check passing. `signoff run signoff/ctu_1g1.toml --release` gave SIGNOFF
+PASS (run `release_2_0`). Later commits change records, documents and the
+DEF reader of two own checks, and no stage of any layout.
+
+The grade changes no RTL. Synthesis at 909 ps closes the lanes and the
+reciprocal without a pipeline stage, the macro clock lead is cut from 100 to
+50 ps for the paths into the macros, and the `out_ready` path closes by the
+repair at the new clock (Coastline-CTU specification, section The 1.1 GHz
+grade). Its sources are release 1.1's patched copy with the grade's own
+reset steps, and its layout runs release 1.0's stages with the variables of
+`grade/grade.mk`. `signoff/ctu_1g1.toml` includes the grade's locked limits
+and the settings that all parts share (`signoff/ctu_common.toml`), and
+freezes ports, pins, pin order and outline against release 1.0's final DEF.
 
 **Release 1.1** is the ECO'd layout of commit `f3a7473`. From a fresh
 clone of that commit, `make signoff` rebuilt release 1.0's layout from the
@@ -83,12 +117,18 @@ the 1.0 RTL, as `make eco-bench-frozen` checks.
 builds it and signs it off with `signoff/ctu.toml` (run `release_1_0`). The
 RTL is frozen (Coastline-CTU specification, section RTL freeze).
 
-Open, and listed in `signoff/pending`: global routing of release 1.0 ends
-with 5 gcell edges one track over the router's adjusted capacity, in the
-middle band below the gap between I2 and I3, though none is short of tracks
-and detailed routing is clean. Three fixes of its causes moved the last
-edges without removing them (run `ctu_route`, closing section). The ECO
-routed three nets incrementally and left this global route as it was.
+Open, and listed in `signoff/pending`:
+
+- Global routing of release 1.0 ends with 5 gcell edges one track over the
+  router's adjusted capacity, in the middle band below the gap between I2
+  and I3, though none is short of tracks and detailed routing is clean.
+  Three fixes of its causes moved the last edges without removing them (run
+  `ctu_route`, closing section). The ECO routed three nets incrementally and
+  left this global route as it was.
+- Global routing of the grade ends with 14 such edges, in the middle band of
+  the lanes, none short of tracks, and detailed routing is clean. A lower
+  placement density removed them but left the collar write paths 75 ps
+  short (run `ctu_1g1`, section Global routing).
 
 Known limits of what was checked:
 
@@ -112,15 +152,26 @@ Known limits of what was checked:
 - Release 1.0's layout, which `make signoff` still builds, keeps the
   short-reset fault that 1.1 fixes; its integration notes ask for `rst_n`
   low for at least 4 cycles.
-- The 1.1 bench's short resets all fall with the output held by `out_ready`;
-  none falls while an update is computed or MBIST runs, and none is shorter
-  than one clock period. The bench sets no upper bound on the time for
+- The 1.1 bench's short resets all fall with the output held by `out_ready`.
+  The grade's reset steps add pulses shorter than a period and resets during
+  an update and during MBIST, which pass on the grade and on release 1.1's
+  RTL (`make eco-bench-pulses`); the simulation has no delays, so no pulse
+  edge falls on a clock edge. The bench sets no upper bound on the time for
   `in_ready` to rise after a reset, since the specification gives none.
 - The ECO's fill and decap changes in row 342 are outside sign-off's frozen
   comparison, which leaves fill cells out; the ECO stage lists them (run
   `eco_reset`).
-- The worst setup path starts at `out_ready`, whose budget leaves 36 ps; the
-  SoC's own timing of that port sets the real margin.
+- Release 1.1's worst setup path starts at `out_ready`, whose budget leaves
+  36 ps; the SoC's own timing of that port sets the real margin. In the
+  grade, `out_ready` keeps 54.5 ps and the solver's first product limits at
+  43.1 ps (run record `ctu_1g1_paths`).
+- The grade's IR drop meets the 3% only with the SoC's straps every 46 um
+  (2.78% on VDD); at twice that pitch, which releases 1.0 and 1.1 allow, it
+  reads 3.11% (`make grade-ir-wide`), so the grade is a drop-in only at the
+  finer pitch (integration notes, section The 1.1 GHz grade).
+- The grade's views and figures come from its own layout: its clock tree is
+  shorter than release 1.1's, so its Liberty arcs and insertion delay differ
+  (integration notes, section The 1.1 GHz grade).
 
 Using it
 --------
@@ -129,7 +180,7 @@ Using it
 |---|---|
 | `make ci` | the landing checks; this is the test command, and `.ci/run` calls it |
 | `make place` | synthesis to a placed, scan-stitched layout under `build/ctu/` |
-| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1, its sign-off and own checks |
+| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1 and the 1.1 GHz grade, each with its sign-off and own checks |
 | `make eco-sources` | the patched copy of the RTL, bench and generator in `build/ctu_eco/src/` |
 | `make eco-gds` | the ECO of 1.1 on the routed layout of 1.0: synthesis of the patched RTL, the scan view, the ECO stage, final database and GDS under `build/ctu_eco/` |
 | `make eco-bench-frozen` | the 1.1 bench on the 1.0 RTL, which must fail |
@@ -139,15 +190,21 @@ Using it
 | `make paths` | the worst paths of the signed-off layout by unit, after `make signoff` |
 | `make floorplan_picture`, `make eco-picture` | `doc/ctu_floorplan.png` from release 1.0's final DEF; the routed picture of 1.1 |
 | `make pins`, `make clock-latency`, `make ir-wide` | the pin table, clock insertion delay and IR drop at a wider feed of the integration notes |
+| `make grade-gds`, `make grade-signoff` | the 1.1 GHz grade's layout under `build/ctu_1g1/`; its sign-off and own checks |
+| `make grade-handoff`, `make grade-check-views` | the grade's hand-off folder `build/ctu_1g1/handoff`, with `spare_cells.tsv`, and its view check |
+| `make grade-paths`, `make grade-clock-latency`, `make grade-ir-wide` | the grade's worst paths, clock insertion delay and IR drop at a wider feed |
+| `make eco-bench-pulses` | the grade's reset steps on release 1.1's RTL |
 | `make formal` | the formal check of the inverse store path |
 | `make equivalence-points` | the proof of the two registers that sign-off's RTL check leaves to random cycles |
 
 `make ci` runs the sign-off command's function checks (bench, coverage,
-mutants), the lock, design and bench checks of the 1.1 configuration and the
-1.1 bench on the 1.0 RTL, the flow through detailed placement with its stage checks, the
-equivalence check of the placed netlist against the RTL, sign-off's early
-checks on the placed layout, the register proof on the placed netlist, the
-floorplan check, each own check on its bad input, and the formal proofs.
+mutants) of release 1.0 and of the grade, the lock, design and bench checks
+of the 1.1 configuration, the 1.1 bench on the 1.0 RTL and the grade's reset
+steps on the 1.1 RTL, the flow through detailed placement with its stage
+checks, the equivalence check of the placed netlist against the RTL,
+sign-off's early checks on the placed layout, the register proof on the
+placed netlist, the grade's placement with its early checks and spare check,
+the floorplan check, each own check on its bad input, and the formal proofs.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the four team tools that `tools/README.rst` names with their versions and
@@ -163,11 +220,14 @@ Documents
 - `doc/integration.rst`: views, outline, power and boundary timing for the SoC.
 - `doc/design_review.rst`: the review findings and the test or run of each.
 - `eco/`: the 1.1 patches of the RTL and the bench, and the design
-  descriptions of the patched and the frozen RTL under the 1.1 bench.
+  descriptions of the patched and the frozen RTL under the 1.1 bench, and of
+  the patched RTL under the grade's bench.
+- `grade/README.rst`: the 1.1 GHz grade's sources, variables and reset steps.
 - `tb/README.rst`, `formal/README.rst`: the testbench and the formal check.
 - `runs/index.rst`: the table of runs and their records, among them
   `ctu_signoff` (sign-off), `ctu_paths` (worst paths), `mbist_bits`
   (per-macro MBIST pass/fail), `equivalence` (the register proof),
   `handoff_views` (the view check), `integration` (clock latency and IR
-  drop for the SoC), `eco_reset` (the ECO of 1.1) and `release_1_0`,
-  `release_1_1`.
+  drop for the SoC), `eco_reset` (the ECO of 1.1), `ctu_1g1` and
+  `ctu_1g1_paths` (the 1.1 GHz grade and its worst paths) and `release_1_0`,
+  `release_1_1`, `release_2_0`.
