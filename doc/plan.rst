@@ -556,9 +556,11 @@ the output register keeps the clock of its neighbours.
 The macro clock lead of 100 ps at SS was set for the read paths out of the
 macros, which kept 354 ps at 1.0 GHz. Cut to 50 ps (47.8 ps at SS and 25.9
 ps at FF, one delay buffer instead of five), it gives the paths into the
-macros the 50 ps that they lose, and the read paths keep 126 ps. Hold into
-the macros at FF, which a later macro clock makes shorter (review finding
-R12), keeps 27.9 ps, at the write enable of D1.
+macros the 50 ps that they lose, and the read paths keep 126 ps. A later
+macro clock makes hold into the macros shorter, and review finding R12 chose
+the 100 ps lead to spare hold buffers there. At 50 ps the hold repair closes
+it: hold into the macros at FF keeps 27.9 ps, at the write enable of D1, and
+the grade's layout holds 3,145 hold buffers against release 1.0's 3,875.
 
 No register is added, so no pipeline stage changes a phase or a slot. Phase
 E keeps its write-back 9 cycles behind the read (``wb_pipe``), the
