@@ -102,8 +102,11 @@ PASS** on the ECO'd layout (`signoff/ctu_eco.toml`, the same locked limits
 with a frozen comparison against release 1.0), with every own check passing
 on both. `make handoff` wrote the hand-off folder from the ECO'd layout and
 `make check-views` passed, and `signoff run signoff/ctu_eco.toml --release`
-gave SIGNOFF PASS (run `release_1_1`). Later commits change records,
-documents and the hand-off manifest, and no stage of either layout.
+gave SIGNOFF PASS (run `release_1_1`). The commits of release 1.1 after
+`f3a7473` change records, documents and the hand-off manifest. Those of
+release 2.0 change the constraints' text (the period variable) and the
+flow's scripts, and its release run rebuilt the same final DEFs of 1.0 and
+1.1 and signed both off again.
 
 Release 1.1 changes only the reset: a pulse on `rst_n` that one clock edge
 samples released the ports of release 1.0 in the cycle in which the core
