@@ -21,12 +21,12 @@ proc report_state {title} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Note each cell's master, place and status, and each net's pins
+# Note each cell's master, place, status and source, and each net's pins
 proc snapshot {block} {
     set cells [dict create]
     foreach inst [$block getInsts] {
         dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]
+            [$inst getOrient] [$inst getPlacementStatus] [$inst getSourceType]]
     }
     set nets [dict create]
     foreach net [$block getNets] {
@@ -47,14 +47,122 @@ set held {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $fill_masters && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
-        lappend held $inst
+        lappend held [$inst getName]
     }
 }
 
-# Take on the netlist of the changed RTL, then place and route what changed
+# Take on the netlist of the changed RTL
 open_edits
 set changed [take_netlist $::env(NETLIST)]
 puts "nets with other pins: $changed"
+
+# The update removes held cells that the new netlist has no use for as they
+# are wired, even where a new cell only takes over their work. Put them back
+# so that the released cells stay: a new cell of the same master that drives
+# a removed cell's net takes its name and place, and a removed chain of
+# buffers whose input a new cell reads is restored and read at its end, which
+# keeps the hold padding that the chain gave.
+proc put_back {inst value} {
+    lassign $value master x y orient status source
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setSourceType $source
+}
+
+set connections [dict create]
+foreach {net pins} $nets_before {
+    foreach pin $pins {
+        set split [string last / $pin]
+        dict set connections [string range $pin 0 [expr {$split - 1}]] [string range $pin [expr {$split + 1}] end] $net
+    }
+}
+
+# Removed cells: a new cell of the same master on the same output takes the
+# name, and buffers are gathered into chains
+set buffers [dict create]
+foreach {name value} $cells_before {
+    if {[$block findInst $name] ne "NULL" || [lindex $value 0] in $fill_masters} continue
+    set master [[ord::get_db] findMaster [lindex $value 0]]
+    set outputs [lmap mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        $mterm getName
+    }]
+    if {[llength $outputs] != 1 || ![dict exists $connections $name [lindex $outputs 0]]} {
+        puts "removed: $name"
+        continue
+    }
+    set net [$block findNet [dict get $connections $name [lindex $outputs 0]]]
+    set driver NULL
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+    }
+    if {$driver ne "NULL" && ![dict exists $cells_before [$driver getName]]
+            && [[$driver getMaster] getName] eq [lindex $value 0]} {
+        puts "put back: [$driver getName] takes the name and place of $name"
+        $driver rename $name
+        put_back $driver $value
+        continue
+    }
+    set cell [sta::find_liberty_cell [lindex $value 0]]
+    set pins [dict get $connections $name]
+    if {$cell ne "NULL" && [$cell is_buffer] && [dict size $pins] == 2} {
+        set output [dict get $pins [lindex $outputs 0]]
+        dict unset pins [lindex $outputs 0]
+        dict set buffers [lindex [dict values $pins] 0] [list $name $output]
+        continue
+    }
+    puts "removed: $name"
+}
+
+# Removed buffer chains, from their first buffer on
+set chain_ends [lmap {input buffer} $buffers { lindex $buffer 1 }]
+foreach {input first} $buffers {
+    if {$input in $chain_ends} continue
+    set chain {}
+    set end $input
+    while {[dict exists $buffers $end]} {
+        lassign [dict get $buffers $end] name end
+        lappend chain $name
+    }
+    set head [$block findNet $input]
+    set readers {}
+    if {$head ne "NULL"} {
+        set readers [lmap iterm [$head getITerms] {
+            if {[$iterm isOutputSignal] || [dict exists $cells_before [[$iterm getInst] getName]]} continue
+            set iterm
+        }]
+    }
+    if {$readers eq {}} {
+        puts "removed: $chain"
+        continue
+    }
+    puts "put back: $chain between $input and $end"
+    foreach name $chain {
+        set value [dict get $cells_before $name]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $value 0]] $name]
+        put_back $inst $value
+        foreach {pin net_name} [dict get $connections $name] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    set tail [$block findNet $end]
+    foreach iterm $readers {
+        puts "put back: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads $end"
+        $iterm disconnect
+        $iterm connect $tail
+    }
+}
+
+# Place and route what changed
 set result [finish_edits $::env(STAGE_DIR)/drc.rpt $rules]
 puts "edits: $result"
 
@@ -68,8 +176,11 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $violati
 } else {
     puts "no limit broken by the ECO: nothing to repair"
 }
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Fill the rest of the gaps that the new cells left

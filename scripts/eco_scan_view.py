@@ -17,6 +17,9 @@ from prove_points import CheckError, Library
 
 BLOCK = re.compile(r"^  (\S+) (\\\S+ |\S+) \(\n(.*?)\n  \);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?=,\n|$)", re.S)
+# Ending that synthesis gives a register's name after the kind of flop it
+# inferred, such as $_DFF_P_ or $_SDFF_PP0_
+KIND_TAG = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
 
 
 def instance_name(token):
@@ -86,6 +89,24 @@ def main():
         new_flops = {name for name, found in blocks.items()
                      if library.cells.get(found.group(1), {}).get("ff")}
         print(f"{len(layout_flops)} registers in the layout, {len(new_flops)} in the new netlist", flush=True)
+
+        # Give a register the layout's name where only the kind tag differs,
+        # as when a changed D input now reads as a synchronous reset, so that
+        # it stays the same cell of the layout
+        renamed = {}
+        layout_only = {}
+        for name in set(layout_flops) - new_flops:
+            layout_only.setdefault(KIND_TAG.sub("", name), []).append(name)
+        for name in sorted(new_flops - set(layout_flops)):
+            found = layout_only.get(KIND_TAG.sub("", name), [])
+            if len(found) == 1 and found[0] not in blocks:
+                renamed[name] = found.pop()
+        for name, layout_name in renamed.items():
+            print(f"register {name} takes the layout's name {layout_name}", flush=True)
+            blocks[layout_name] = blocks.pop(name)
+            pins[layout_name] = pins.pop(name)
+            new_flops.remove(name)
+            new_flops.add(layout_name)
         missing = sorted(set(layout_flops) ^ new_flops)
         if missing:
             raise CheckError(f"registers in one netlist only: {' '.join(missing[:10])}")
@@ -130,6 +151,9 @@ def main():
         def rewrite(found):
             master, token, body = found.groups()
             name = instance_name(token)
+            if name in renamed:
+                name = renamed[name]
+                token = f"\\{name} "
             if name in changes:
                 master, added = changes[name]
                 body += "".join(f",\n    .{pin}({net})" for pin, net in added.items())
