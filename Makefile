@@ -281,6 +281,7 @@ final_picture: final
 include eco/eco.mk
 include grade/grade.mk
 include status/status.mk
+include status/grade_status.mk
 include status/ctu_status.mk
 include flow/handoff.mk
 include flow/paths.mk

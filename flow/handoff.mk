@@ -22,6 +22,8 @@ HANDOFF_LAYOUT_OPTION = $(if $(HANDOFF_LAYOUT_STAMPS), --layout-stamps$(foreach 
 # Spare table of the placement stage; a part with spare cells hands it off
 # with the places of the final layout
 HANDOFF_SPARES :=
+# Spares that a metal-only ECO used, which the table marks
+HANDOFF_SPARES_USED :=
 
 HANDOFF_CORNERS := slow fast
 # Asynchronous inputs, which the timing views carry without an arc
@@ -31,7 +33,8 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ctu_$(corner).sp
 HANDOFF_TABLES := $(HANDOFF)/scan_chains.tsv $(HANDOFF)/macros.tsv$(if $(HANDOFF_SPARES), $(HANDOFF)/spare_cells.tsv)
 HANDOFF_SPARE_TABLE = $(if $(HANDOFF_SPARES), \
     && python3 scripts/handoff_tables.py spares --table $(HANDOFF_SPARES) --def $(HANDOFF_FINAL)/ctu.def \
-        --out $(HANDOFF)/spare_cells.tsv >> $(HANDOFF_WORK)/tables.log 2>&1)
+        --out $(HANDOFF)/spare_cells.tsv$(if $(HANDOFF_SPARES_USED), --used $(HANDOFF_SPARES_USED)) \
+        >> $(HANDOFF_WORK)/tables.log 2>&1)
 HANDOFF_STAGES := ctu.lef=views ctu.v=views $(foreach file,$(notdir $(HANDOFF_SPEFS) $(HANDOFF_SDCS)),$(file)=views) \
     $(foreach corner,$(HANDOFF_CORNERS),ctu_$(corner).lib=liberty_$(corner)) ctu.gds=gds \
     $(foreach file,$(notdir $(HANDOFF_TABLES)),$(file)=tables)
@@ -64,7 +67,7 @@ handoff: $(HANDOFF_LAYOUT)
 	@$(STAGE) $(HANDOFF_WORK)/gds --inputs $(HANDOFF_FINAL)/ctu.gds --outputs $(HANDOFF)/ctu.gds \
 	    -- "cp $(HANDOFF_FINAL)/ctu.gds $(HANDOFF)/ctu.gds"
 	@$(STAGE) $(HANDOFF_WORK)/tables \
-	    --inputs $(HANDOFF)/ctu.v $(HANDOFF_CHAINS) $(HANDOFF_FINAL)/ctu.def doc/plan.rst$(if $(HANDOFF_SPARES), $(HANDOFF_SPARES)) \
+	    --inputs $(HANDOFF)/ctu.v $(HANDOFF_CHAINS) $(HANDOFF_FINAL)/ctu.def doc/plan.rst$(if $(HANDOFF_SPARES), $(HANDOFF_SPARES))$(if $(HANDOFF_SPARES_USED), $(HANDOFF_SPARES_USED)) \
 	        scripts/handoff_tables.py scripts/check_scan.py scripts/netlist.py scripts/cell_models.py \
 	    --outputs $(HANDOFF_TABLES) \
 	    -- "python3 scripts/handoff_tables.py scan --netlist $(HANDOFF)/ctu.v --chains $(HANDOFF_CHAINS) \

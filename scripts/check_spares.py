@@ -82,6 +82,18 @@ def read_table(path):
     return rows
 
 
+def read_used(path):
+    """Names of the spares that an ECO used, from the column spare."""
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if "spare" not in header:
+            raise ValueError(f"{path}: no column spare in the header")
+        names = {dict(zip(header, line.rstrip("\n").split("\t")))["spare"] for line in handle if line.strip()}
+    if not names:
+        raise ValueError(f"{path} lists no spare")
+    return names
+
+
 def minimums(pairs, option):
     result = {}
     for pair in pairs or []:
@@ -104,6 +116,7 @@ def main():
                         help=f"fewest groups in a region, one of {', '.join(REGIONS)}")
     parser.add_argument("--edge", type=float, default=20.0,
                         help="um from the core's west or east edge within which a group counts to that edge")
+    parser.add_argument("--used", help="table of the spares that a metal-only ECO joined to the logic")
     args = parser.parse_args()
     checker = Checker("check-spares")
 
@@ -115,7 +128,8 @@ def main():
     if not kind_minimums:
         raise ValueError("give the kinds of a group with --kind")
 
-    need(args.def_file, args.floorplan, *([args.table] if args.table else []))
+    need(args.def_file, args.floorplan, *([args.table] if args.table else []), *([args.used] if args.used else []))
+    used_spares = read_used(args.used) if args.used else set()
     with open(args.floorplan) as handle:
         floorplan = json.load(handle)
     band_bottom, band_top = floorplan["middle_band"]
@@ -185,11 +199,22 @@ def main():
     untied = []
     used = []
     ties = {}
+    joined = []
+    unjoined = []
+    unknown_used = sorted(name for name in used_spares if name not in spares)
     for group, members in sorted(groups.items()):
         tie_names = [name for name, component in members.items() if component["kind"] == "tie"]
         tie_net = net_of.get((tie_names[0], "L")) if len(tie_names) == 1 else None
         ties[group] = (tie_names, tie_net)
         for name, component in sorted(members.items()):
+            if name in used_spares:
+                # A spare of the ECO reads logic on every input and drives a pin
+                for pin, direction in ports.get(component["master"], []):
+                    net = net_of.get((name, pin))
+                    if net is None or net == tie_net or (direction == "output" and len(nets[net]) < 2):
+                        unjoined.append(f"{name}/{pin}" + (f" on {net}" if net else ""))
+                joined.append(name)
+                continue
             for pin, direction in ports.get(component["master"], []):
                 net = net_of.get((name, pin))
                 if component["kind"] == "tie":
@@ -213,7 +238,7 @@ def main():
             if direction != "input":
                 foreign.append(f"{inst}/{pin} on {tie_net}")
     tieless = sorted(group for group, (tie_names, tie_net) in ties.items() if len(tie_names) != 1 or not tie_net)
-    inputs = sum(1 for component in spares.values() if component["kind"] != "tie"
+    inputs = sum(1 for name, component in spares.items() if component["kind"] != "tie" and name not in used_spares
                  for _, direction in ports.get(component["master"], []) if direction == "input")
     problems = [(label, names) for label, names in (
         ("groups without one connected tie", tieless), ("floating", floating),
@@ -224,6 +249,11 @@ def main():
     checker.item("outputs open", not used,
                  "no spare output drives a net" if not used
                  else f"{len(used)} outputs connected: {', '.join(used[:5])}")
+    if args.used:
+        checker.item("used", bool(used_spares) and not unjoined and not unknown_used,
+                     f"{len(joined)} spares of {args.used} read logic on every input and drive a pin"
+                     + (f"; not joined: {', '.join(unjoined[:5])}" if unjoined else "")
+                     + (f"; not spares of the layout: {', '.join(unknown_used[:5])}" if unknown_used else ""))
 
     # Give each group a region by its centre
     regions = {}

@@ -62,19 +62,34 @@ SPARES_BUILD ?= build/ctu_1g1
 SPARES_DEF ?= $(SPARES_BUILD)/$(CHECK_STAGE)/ctu.def
 SPARES_MINIMUMS := --kind nand=112 nor=112 inv=112 aoi=56 oai=56 mux=56 --region middle=44 west=6 east=6
 
+# A layout whose metal-only ECO used spares names them in SPARES_USED
+SPARES_USED :=
+
 check-spares:
 	@$(SPARES_CHECK) --def $(SPARES_DEF) --table $(SPARES_BUILD)/place/spares.tsv \
-	    --floorplan $(SPARES_BUILD)/floorplan/floorplan.json $(SPARES_MINIMUMS)
+	    --floorplan $(SPARES_BUILD)/floorplan/floorplan.json $(SPARES_MINIMUMS)$(if $(SPARES_USED), --used $(SPARES_USED))
+
+# Wires of a metal-only ECO: only the nets whose pins it changed may have other
+# wires than its start
+WIRES_CHECK = python3 scripts/compare_wires.py
+WIRES_START :=
+WIRES_ALLOWED :=
+
+.PHONY: check-wires
+
+check-wires:
+	@$(WIRES_CHECK) $(WIRES_START) $(CHECK_DEF) --allowed $(WIRES_ALLOWED)
 
 # Each check on its bad inputs in tests/cases, where it must fail
 
-CASE_CHECKS := scan xprop macro-paths vt m7 spares
+CASE_CHECKS := scan xprop macro-paths vt m7 spares wires
 CASE_COMMAND_scan = $(SCAN_CHECK)
 CASE_COMMAND_xprop = $(XPROP_CHECK)
 CASE_COMMAND_macro-paths = $(MACRO_PATHS_CHECK)
 CASE_COMMAND_vt = $(VT_CHECK)
 CASE_COMMAND_m7 = $(M7_CHECK)
 CASE_COMMAND_spares = $(SPARES_CHECK)
+CASE_COMMAND_wires = $(WIRES_CHECK)
 
 check-scripts-fail:
 	@missed=""; \
