@@ -7,7 +7,10 @@ failing case worked through the plan, and the plan was corrected. A second
 reading of the corrected plan found four more cases (R15 to R18), which were
 settled in the specification before the RTL was written. R19 came from the
 layout and R20 from a simulation of release 1.0's RTL. R21 to R25 were
-worked through for the 1.1 GHz grade before its layout. The last column
+worked through for the 1.1 GHz grade before its layout, and R26 to R28 come
+from reading the configuration registers against MBIST starts, updates and
+resets in short directed simulations of release 2.0's RTL, each then
+reproduced in the bench. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -221,3 +224,38 @@ run ``ctu_signoff`` in the run records.
        notes ask for the finer pitch.
      - sign-off's IR check of the grade (run ``ctu_1g1``) and
        ``make grade-ir-wide`` (integration notes, section The 1.1 GHz grade)
+   * - R26
+     - With MBIST run once, a ``CONTROL`` start write followed at once by
+       reads of ``STATUS`` and ``MBIST_FAIL`` returns 0x04 and 0, a finished
+       and passing run, while the new run waits for the engine. Behind queued
+       updates the window lasted over 200 cycles, and under output
+       backpressure it has no bound.
+     - serious
+     - From the cycle after the start write is taken until the run ends,
+       ``mbist_busy`` reads 1 and ``mbist_done`` 0 (``mbist_request``,
+       ``bist_wait`` and ``mbist_start`` join the status bits). No flop is
+       added. Release 2.1, both parts.
+     - bench run ``test=mbist_fault_one`` of release 2.1, which fails on the
+       1.1 RTL (``make status-bench-frozen``); run ``status_fix``
+   * - R27
+     - ``engine_busy`` was the sequencer's ``entry_valid[0]``, which rises 4
+       cycles after a delta's last word. With the engine idle, a ``STATUS``
+       read right behind a delta returns 0, and the update follows about 175
+       cycles later, so a controller that polls for idle and then resets or
+       stops the block loses it.
+     - serious
+     - ``engine_busy`` also covers ``push_pending`` and ``work_push``, the
+       stages between a delta's last word and the queue. Dropped deltas stay
+       out of it. No flop is added. Release 2.1, both parts.
+     - bench run ``test=registers`` of release 2.1, with reads 1 to 8 cycles
+       after a delta and after dropped deltas; run ``status_fix``
+   * - R28
+     - The strobe flop has no reset, so a ``sym_strobe`` pulse sampled at
+       edge L+3 of a reset counts in ``SYMBOLS`` and flips the half once the
+       reset ends, although the logic behind the port was in reset.
+     - minor
+     - The strobe flop samples ``sym_strobe`` gated by the core reset (one
+       gate). Release 2.1, both parts; the specification's section Reset
+       states the outcome.
+     - bench run ``test=reset`` of release 2.1, with a strobe at each edge
+       from S to L+4 of a reset; run ``status_fix``

@@ -349,6 +349,13 @@ TIELOx1 and every output open. They are named ``spare_<group>_<kind><n>``.
 They have no flop, so scan, the X check and the equivalence of the netlist
 are unaffected. They count in the views' area (49.0 um2).
 
+Because no group holds a flip-flop, a change that needs a new register or
+state cannot be made in the metal layers alone. It needs a functional ECO
+with new cells, as release 1.1 and the 1.0 GHz part of release 2.1 were
+made. Release 2.1 of the grade uses 11 spares in groups g25, g23 and g6, and
+the column ``use`` of its ``spare_cells.tsv`` names the function of each
+(run ``ctu_1g1_status``).
+
 Power
 ~~~~~
 
@@ -371,6 +378,53 @@ describes. If your grid runs them every 92 um, which holds for releases 1.0
 and 1.1, the grade needs a finer grid of your own over it, or a new block
 grid. As for the other parts, the drop is worst at the weights macro W near
 the south edge.
+
+Release 2.1 and errata
+----------------------
+
+Release 2.1 fixes three faults of ``STATUS`` in both parts, in the 1.0 GHz
+part by a functional ECO of release 1.1's layout and in the grade by a
+metal-only ECO on release 2.0's spares (run records ``status_fix``,
+``ctu_status`` and ``ctu_1g1_status``). Its pins, outline, LEF views,
+clock tree and boundary timing are those of the layout that it changes, so
+it drops into the same slot. Releases 1.0, 1.1 and 2.0 stay as released, with
+these errata and the software workaround for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - fault
+     - what releases 1.0 to 2.0 do
+     - severity
+     - workaround
+   * - R26
+     - After a ``CONTROL`` start write, ``STATUS`` keeps showing the previous
+       run as done (``mbist_busy`` 0, ``mbist_done`` 1, with ``MBIST_FAIL`` of
+       that run) until the run starts. The start waits for an idle engine, so
+       behind queued updates this lasts hundreds of cycles, and under output
+       backpressure it has no bound.
+     - serious
+     - After a start write, poll until ``mbist_busy`` reads 1, then until
+       ``mbist_done`` reads 1, and read ``MBIST_FAIL`` only then. Send the
+       start with no anchor or delta queued and ``out_ready`` high, so that
+       the run starts within a few cycles, since otherwise the wait for
+       ``mbist_busy`` has no bound.
+   * - R27
+     - ``engine_busy`` reads 0 from a delta's last word until the sequencer
+       queues it, 4 cycles later, so a read right behind a delta shows an
+       idle engine and the update follows about 175 cycles later.
+     - serious
+     - Trust ``engine_busy`` = 0 only from a read whose header is sent at
+       least 8 cycles after the last word of the last delta, or wait for the
+       last expected update packet at the output before a reset or a clock
+       stop.
+   * - R28
+     - A ``sym_strobe`` pulse sampled at edge L+3 of a reset counts in
+       ``SYMBOLS`` and flips the half once the reset ends.
+     - minor
+     - Keep ``sym_strobe`` low while ``rst_n`` is low and for 4 cycles after
+       it rises.
 
 Estimates
 ---------

@@ -150,19 +150,40 @@ address name                 kind fields
 0x07    ``MBIST_CYCLES``     RO   [15:0] cycles of the last MBIST run, from start to done
 ======= ==================== ==== ===========================================================
 
-``mbist_done`` is set when a run ends and cleared when the next one starts.
+A ``CONTROL`` write that sets ``mbist_start`` is taken by the configuration
+registers one cycle after its packet's header. The run then waits until the
+engine is idle and no anchor or delta is being written, and starts. From the
+cycle after that write is taken until the run ends, ``STATUS`` shows
+``mbist_busy`` 1 and ``mbist_done`` 0, also while the run waits to start. A
+read behind the start write therefore never shows the previous run as done.
+``mbist_done`` is set when the run ends. ``MBIST_FAIL``, ``mbist_fail`` and
+``MBIST_CYCLES`` keep the previous run's values until the run starts, and
+are cleared then. Read them only once ``mbist_done`` is 1. With the engine
+idle the run starts a few cycles after the write is taken, so whether a read
+close behind the write returns the old or the cleared values is left open.
 ``MBIST_CYCLES`` counts while a run is busy and holds its count after the run
 ends. A ``CONTROL`` write that sets ``mbist_start`` while MBIST is waiting to
 start or running is ignored. Where a ``clear`` and a count meet in one cycle,
 the clear wins.
-``engine_busy`` is 1 while an update is queued or in flight.
+
+``engine_busy`` is 1 from the cycle after the last word of an accepted delta
+is taken until its update's write-back ends, and while any other update is
+queued or in flight. Once it reads 0 after the last delta, every update has
+been written back. Up to 9 words of the last update packet can still wait in
+the output stage when ``out_ready`` is low, so wait for that packet as well
+before a reset or a clock stop. A delta dropped for an unanchored sub-band
+never sets ``engine_busy``.
+
+Releases 1.0 to 2.0 differ on ``mbist_busy``, ``mbist_done`` and
+``engine_busy``: see the errata in the integration notes.
 
 Symbol strobe
 -------------
 
 ``sym_strobe`` is a one-cycle pulse at each symbol start. Each pulse flips the
 half that the ingress writes and counts in ``SYMBOLS``. A pulse that finds any
-factor slot pending sets ``STATUS.overrun``.
+factor slot pending sets ``STATUS.overrun``. A pulse during a reset is lost
+(specification, section Reset).
 
 Where requests meet
 -------------------

@@ -375,6 +375,16 @@ edges S+3 to L+3, and every flop runs normally from edge L+4, where
 taken by logic that is not yet in reset, and is lost with that logic's state.
 The first word offered after ``in_ready`` rises is taken.
 
+``sym_strobe`` is sampled by a flop without reset, so that the strobe reaches
+the half bit and ``SYMBOLS`` one cycle after the port. From release 2.1 the
+flop samples ``sym_strobe`` gated by the core reset, so a strobe sampled at
+any edge up to L+3 is lost and one at edge L+4 is the first to count. The
+logic behind the port is in reset until then, and a strobe that it cannot see
+must not flip the half or count once the reset ends. Releases 1.0 to 2.0
+count a strobe sampled at edge L+3: it flips the half and adds one to
+``SYMBOLS`` after the reset. The integration notes list this with the other
+errata.
+
 ``rst_n`` must stay low for at least 2 cycles of ``clk``, with ``clk``
 running. One edge that samples it cleanly gives a whole reset, and two cycles
 make sure of one whatever the phase. A shorter pulse is either missed or
