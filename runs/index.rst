@@ -39,6 +39,8 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_1g1`` (density)       global route     -75.3 ps    -35.6 ns    15.0 ps    0         --          38,198
 ``ctu_1g1``                 sign-off, PASS   43.1 ps     0           12.4 ps    14        0           38,129
 ``release_2_0``             release, PASS    43.1 ps     0           12.4 ps    14        0           38,129
+``ctu_status``              ECO, sign-off    36.1 ps     0           14.9 ps    1         0           37,933
+``ctu_1g1_status``          ECO, sign-off    42.9 ps     0           12.4 ps    0         0           38,129
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -52,7 +54,11 @@ ps: a trial without spare cells, whose sign-off ran the timing checks only,
 a trial at a lower placement density, judged at global route, and the
 grade's layout. Their area is that of global routing. ``release_2_0`` is
 the grade's release run, beside which releases 1.0 and 1.1 were rebuilt and
-signed off again with their recorded DEFs.
+signed off again with their recorded DEFs. ``ctu_status`` and
+``ctu_1g1_status`` are release 2.1's layouts, the STATUS fix on release
+1.1's layout by a functional ECO (6 cells, area up by 0.44 um2) and on
+release 2.0's spares in the metal layers. Their overflow is that of the
+ECO's incremental global route, over the nets that it routed.
 
 Records of checks that stand beside the runs:
 
@@ -72,4 +78,6 @@ record                   what it holds
 ``eco_reset``            the reset ECO of release 1.1: the failing bench run on the 1.0
                          RTL, the change, the cells and nets, timing and frozen check
 ``ctu_1g1_paths``        the worst paths of the 1.1 GHz grade, and what limits its margin
+``status_fix``           release 2.1's STATUS faults, the bench steps that fail on the
+                         1.1 RTL, the RTL change and its mutants
 =======================  ==============================================================

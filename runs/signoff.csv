@@ -37,6 +37,25 @@ ctu_1g1,setup_slack_ns,0.043064
 ctu_1g1,synth_cells,57422
 ctu_1g1,timed_endpoints,84662
 ctu_1g1,wire_length_um,1.08234e+06
+ctu_1g1_status,bench_busy_end_ns,64952
+ctu_1g1_status,bench_busy_start_ns,3189
+ctu_1g1_status,bench_latency_cycles,296
+ctu_1g1_status,bench_mbist_cycles,5132
+ctu_1g1_status,bench_sweep_cycles,22602
+ctu_1g1_status,bench_update_cycles,248
+ctu_1g1_status,cell_area_um2,10756.1
+ctu_1g1_status,core_area_um2,70570.3
+ctu_1g1_status,die_area_um2,71734.5
+ctu_1g1_status,excepted_endpoints,8
+ctu_1g1_status,exceptions,11
+ctu_1g1_status,hold_slack_ns,0.012353
+ctu_1g1_status,max_delays_ns,1
+ctu_1g1_status,period_ns,0.909
+ctu_1g1_status,power_mw,195.708
+ctu_1g1_status,setup_slack_ns,0.04293
+ctu_1g1_status,synth_cells,57168
+ctu_1g1_status,timed_endpoints,84662
+ctu_1g1_status,wire_length_um,1.08277e+06
 ctu_eco,bench_busy_end_ns,71376
 ctu_eco,bench_busy_start_ns,3504
 ctu_eco,bench_latency_cycles,296
@@ -56,3 +75,22 @@ ctu_eco,setup_slack_ns,0.036082
 ctu_eco,synth_cells,54688
 ctu_eco,timed_endpoints,84776
 ctu_eco,wire_length_um,1.0787e+06
+ctu_status,bench_busy_end_ns,71376
+ctu_status,bench_busy_start_ns,3504
+ctu_status,bench_latency_cycles,296
+ctu_status,bench_mbist_cycles,5132
+ctu_status,bench_sweep_cycles,22602
+ctu_status,bench_update_cycles,248
+ctu_status,cell_area_um2,10634.2
+ctu_status,core_area_um2,70570.3
+ctu_status,die_area_um2,71734.5
+ctu_status,excepted_endpoints,8
+ctu_status,exceptions,11
+ctu_status,hold_slack_ns,0.014895
+ctu_status,max_delays_ns,1
+ctu_status,period_ns,1
+ctu_status,power_mw,178.209
+ctu_status,setup_slack_ns,0.03608
+ctu_status,synth_cells,54562
+ctu_status,timed_endpoints,84776
+ctu_status,wire_length_um,1.07907e+06
