@@ -304,6 +304,8 @@ signoff: gds final_picture eco-gds eco-picture
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory status-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-status-signoff || status=1; \
 	exit $$status
 
 picture: place

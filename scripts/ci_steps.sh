@@ -44,6 +44,12 @@ step grade-sources make grade-sources
 step grade-function signoff_step build/ci/grade-function run signoff/ctu_1g1.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-function
 step eco-bench-pulses make eco-bench-pulses
+step status-sources make status-sources
+step status-function signoff_step build/ci/status-function run signoff/ctu_status.toml \
+    --only lock,design,bench --out build/signoff/ci-status-function
+step grade-status-function signoff_step build/ci/grade-status-function run signoff/ctu_1g1_status.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-status-function
+step status-bench-frozen make status-bench-frozen
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
