@@ -7,9 +7,11 @@ Release 2.1 of the 1.1 GHz grade takes the STATUS fix (run record
 grade's spare gates take the new logic, their inputs move from their group's
 tie to the logic, their outputs take over four pins of the existing logic, and
 only the 25 nets whose pins changed are routed again. Every other net keeps
-its wires exactly. The figures below come from the flow and sign-off of the
-working tree that became the release 2.1 commits; the release run
-(``release_2_1``) rebuilt the same DEF from a fresh clone.
+its wires exactly. The figures below come from the flow of commit
+``36f938a`` and its sign-off, recorded as the rows ``ctu_1g1_status`` in
+``runs/signoff.csv`` at commit ``44f50b1``. The release run
+(``release_2_1``) rebuilt the same final DEF (``8e442324...``) from a fresh
+clone of ``f10a0e1`` and signed it off again.
 
 The change on the spares
 ------------------------

@@ -10,7 +10,9 @@ existing cell held, the new cells placed, the changed nets routed and the
 gaps filled. The figures below come from the flow of commit ``b17ec5a``
 (``status/ctu_status.mk`` and the changes to ``flow/functional_eco.tcl`` and
 ``scripts/eco_scan_view.py`` described below), run on 8 threads, and from
-its sign-off recorded as the rows ``ctu_status`` in ``runs/signoff.csv``.
+its sign-off recorded as the rows ``ctu_status`` in ``runs/signoff.csv`` at
+commit ``44f50b1``. The release run (``release_2_1``) rebuilt the same final
+DEF from a fresh clone of ``f10a0e1`` and signed it off again.
 
 ==================================================  ==============================  ===========
 step                                                run folder                      wall time

@@ -41,6 +41,8 @@ run                         stage reached    WNS         TNS         hold       
 ``release_2_0``             release, PASS    43.1 ps     0           12.4 ps    14        0           38,129
 ``ctu_status``              ECO, sign-off    36.1 ps     0           14.9 ps    1         0           37,933
 ``ctu_1g1_status``          ECO, sign-off    42.9 ps     0           12.4 ps    0         0           38,129
+``release_2_1`` (1.0 GHz)   release, PASS    36.1 ps     0           14.9 ps    1         0           37,933
+``release_2_1`` (grade)     release, PASS    42.9 ps     0           12.4 ps    0         0           38,129
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -59,6 +61,8 @@ signed off again with their recorded DEFs. ``ctu_status`` and
 1.1's layout by a functional ECO (6 cells, area up by 0.44 um2) and on
 release 2.0's spares in the metal layers. Their overflow is that of the
 ECO's incremental global route, over the nets that it routed.
+``release_2_1`` is the release run of both, beside which releases 1.0, 1.1
+and 2.0 were rebuilt to their recorded DEFs and signed off again.
 
 Records of checks that stand beside the runs:
 

@@ -12,6 +12,10 @@ routed layout with one gate added by a functional ECO that holds the ports
 in reset through the core's reset. Release 2.0 adds a second part for the
 same slot, the 1.1 GHz grade: release 1.1's RTL laid out again at 909 ps on
 release 1.0's outline, pins and macro places, with 504 spare cells.
+Release 2.1 fixes three faults of the `STATUS` register in both parts without
+a new layout: in the 1.0 GHz part by a functional ECO on release 1.1's
+layout, and in the grade by rewiring 11 of its spare gates in the metal
+layers alone.
 
 ![floorplan](doc/ctu_floorplan.png)
 
@@ -27,7 +31,10 @@ edge. The routed layout of release 1.1 is in
 [doc/ctu_final.png](doc/ctu_final.png), drawn by `make eco-picture`, and
 that of the 1.1 GHz grade, with the same macros and pins, in
 [doc/ctu_1g1_final.png](doc/ctu_1g1_final.png), drawn by
-`make grade-picture`.
+`make grade-picture`. Release 2.1's layouts are in
+[doc/ctu_status_final.png](doc/ctu_status_final.png) (1.0 GHz) and
+[doc/ctu_1g1_status_final.png](doc/ctu_1g1_status_final.png) (the grade),
+drawn by `make status-picture` and `make grade-status-picture`.
 
 Targets and results
 -------------------
@@ -71,8 +78,55 @@ bench and the grade's reset steps on the same RTL.
 | coverage | 90% lines and branches | 100% lines, 99.8% branches | 100% lines, 99.8% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off |
 
+Release 2.1 against the layouts that it changes, from the sign-off of each
+configuration, recorded as the rows `ctu_status` and `ctu_1g1_status` in
+`runs/signoff.csv` (runs `ctu_status`, `ctu_1g1_status`) and repeated by the
+release run `release_2_1`:
+
+| target | limit | 2.1, 1.0 GHz (from 1.1) | 2.1, 1.1 GHz grade (from 2.0) | run |
+|---|---|---|---|---|
+| `STATUS` behind a start write, a delta and a reset | interface, section Registers; specification, section Reset | new bench steps pass; they fail on the 1.1 RTL | the same | `status_fix`; `status-bench-frozen` |
+| ECO | only what the change needs; the grade in metal alone | 6 cells added, none moved, removed or resized; 25 nets rerouted | 0 cells added, moved, removed or resized; 11 spares used; 25 nets rerouted, every other net's wires unchanged | `ctu_status`; `ctu_1g1_status`, `check-wires` |
+| frozen against the start | ports, pins, pin order, outline; placement (1.0 GHz); base layers (grade); clock tree | pass | pass | sign-off `frozen` |
+| clock, every mode, SS to FF | 1.0 GHz or 1.1 GHz | setup +36.1 ps, hold +14.9 ps, as 1.1 | setup +42.9 ps, hold +12.4 ps (2.0: +43.1, +12.4) | sign-off |
+| slowest path through the fix | -- | +261.5 ps (bit 4) | +84.3 ps (strobe, through two x1 spares) | ECO stage |
+| power, IR drop VDD / VSS | 3% per rail | 178.2 mW, 2.53% / 1.88% | 195.7 mW, 2.78% / 2.06% | sign-off |
+| SLVT share | at most 25% | 13.98% | 14.04% | `check-vt` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.8% branches; 29 of 30, 20 of 20 | the same | sign-off |
+| hand-off views | agree with the layout | LEF equal to 1.1's; arcs within 2.9 / 3.1 ps | LEF equal to 2.0's; arcs within 2.4 / 2.5 ps | `status-check-views`; `grade-status-check-views` |
+
 Status
 ------
+
+**Release 2.1** fixes three faults of `STATUS` in both parts (review
+findings R26 to R28, run record `status_fix`): after a `CONTROL` start write
+the register showed the previous MBIST run as done until the new run
+started, `engine_busy` read 0 for 4 cycles behind a delta's last word, and a
+strobe sampled at the last edge of a reset was counted. The change is
+`status/rtl.patch` with bench steps in `status/tb.patch`, on release 1.1's
+patches, and adds no flop. The new steps fail on release 1.1's RTL, which
+release 2.0 shares (`make status-bench-frozen`), and pass on the fixed RTL
+at both clocks. The 1.0 GHz part takes the fix by a functional ECO on
+release 1.1's routed layout (`status/ctu_status.mk`, `signoff/ctu_status.toml`,
+run `ctu_status`), the grade by rewiring 11 spare gates of release 2.0's
+layout with no cell added, moved or resized and every other net's wires
+unchanged (`status/grade_status.mk`, `signoff/ctu_1g1_status.toml`, run
+`ctu_1g1_status`). From a fresh clone of commit `f10a0e1`, `make signoff`
+rebuilt the final DEFs of releases 1.0, 1.1 and 2.0, built both 2.1 layouts
+to the DEFs of their records and gave **SIGNOFF PASS** on release 1.0 and on
+both 2.1 layouts (`signoff/ctu_status.toml`, `signoff/ctu_1g1_status.toml`),
+with every own check, hand-off folder and view check passing. Its sign-off
+runs of releases 1.1 and 2.0 were killed by the out-of-memory killer while
+another sign-off ran beside them; `make eco-signoff` and `make
+grade-signoff`, run again alone on the same build, gave SIGNOFF PASS. `signoff
+run ... --release` gave SIGNOFF PASS on both 2.1 configurations (run
+`release_2_1`).
+
+Releases 1.0, 1.1 and 2.0 stay as released. Their errata and the software
+workaround for each are in the integration notes (section Release 2.1 and
+errata): poll for `mbist_busy` to rise before polling for `mbist_done`, and
+trust `engine_busy` = 0 only from a read sent at least 8 cycles after the
+last delta's last word.
 
 **Release 2.0** adds the 1.1 GHz grade to releases 1.0 and 1.1, which stay
 as they were. From a fresh clone of commit
@@ -175,6 +229,22 @@ Known limits of what was checked:
 - The grade's views and figures come from its own layout: its clock tree is
   shorter than release 1.1's, so its Liberty arcs and insertion delay differ
   (integration notes, section The 1.1 GHz grade).
+- Of 21 mutants written by hand on release 2.1's new RTL lines, one
+  survives: `engine_busy` without its `push_pending` term. A read behind a
+  delta is taken no earlier than the push, and the packet-level model cannot
+  place a read that waits in the configuration registers from before the
+  delta, so the bench cannot see that term (run record `status_fix`). The
+  sign-off's own mutant draw kills both mutants that fall on the new lines.
+- The bench reads `engine_busy` 1 to 8 cycles behind a delta with the
+  engine idle; the errata's 8-cycle rule for releases 1.0 to 2.0 rests on
+  those reads, and a delta whose last write waits for the factor loader can
+  take a cycle or two longer to reach the queue.
+- The functional ECO of the 1.0 GHz part added a tie cell where one AND gate
+  would have served, the router moved the wires of three neighbouring nets
+  (25 nets rerouted in all), and its incremental global route ends with one
+  gcell edge one track over capacity; detailed routing is clean (run
+  `ctu_status`). Only the grade's metal-only ECO holds every other wire, as
+  `check-wires` shows.
 
 Using it
 --------
@@ -183,7 +253,7 @@ Using it
 |---|---|
 | `make ci` | the landing checks; this is the test command, and `.ci/run` calls it |
 | `make place` | synthesis to a placed, scan-stitched layout under `build/ctu/` |
-| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1 and the 1.1 GHz grade, each with its sign-off and own checks |
+| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1, the 1.1 GHz grade and release 2.1's two ECOs, each with its sign-off and own checks |
 | `make eco-sources` | the patched copy of the RTL, bench and generator in `build/ctu_eco/src/` |
 | `make eco-gds` | the ECO of 1.1 on the routed layout of 1.0: synthesis of the patched RTL, the scan view, the ECO stage, final database and GDS under `build/ctu_eco/` |
 | `make eco-bench-frozen` | the 1.1 bench on the 1.0 RTL, which must fail |
@@ -197,13 +267,19 @@ Using it
 | `make grade-handoff`, `make grade-check-views` | the grade's hand-off folder `build/ctu_1g1/handoff`, with `spare_cells.tsv`, and its view check |
 | `make grade-paths`, `make grade-clock-latency`, `make grade-ir-wide` | the grade's worst paths, clock insertion delay and IR drop at a wider feed |
 | `make eco-bench-pulses` | the grade's reset steps on release 1.1's RTL |
+| `make status-sources`, `make status-bench-frozen` | release 2.1's patched copy in `build/status/src/`; its bench on release 1.1's RTL, which must fail |
+| `make status-gds`, `make status-signoff` | release 2.1 of the 1.0 GHz part, the functional ECO on release 1.1's layout under `build/ctu_status/`; its sign-off, own checks and hand-off with view check |
+| `make grade-status-gds`, `make grade-status-signoff` | release 2.1 of the grade, the spare-gate ECO on release 2.0's layout under `build/ctu_1g1_status/`; its sign-off and own checks, `check-wires` among them |
+| `make grade-status-handoff`, `make grade-status-check-views` | the grade's 2.1 hand-off folder, whose `spare_cells.tsv` names each used spare's function, and its view check |
 | `make formal` | the formal check of the inverse store path |
 | `make equivalence-points` | the proof of the two registers that sign-off's RTL check leaves to random cycles |
 
 `make ci` runs the sign-off command's function checks (bench, coverage,
 mutants) of release 1.0 and of the grade, the lock, design and bench checks
 of the 1.1 configuration, the 1.1 bench on the 1.0 RTL and the grade's reset
-steps on the 1.1 RTL, the flow through detailed placement with its stage
+steps on the 1.1 RTL, release 2.1's bench on its fixed RTL at 1.0 GHz and at
+909 ps (with coverage and mutants) and on release 1.1's RTL, where it must
+fail, the flow through detailed placement with its stage
 checks, the equivalence check of the placed netlist against the RTL,
 sign-off's early checks on the placed layout, the register proof on the
 placed netlist, the grade's placement with its early checks and spare check,
@@ -226,11 +302,15 @@ Documents
   descriptions of the patched and the frozen RTL under the 1.1 bench, and of
   the patched RTL under the grade's bench.
 - `grade/README.rst`: the 1.1 GHz grade's sources, variables and reset steps.
+- `status/`: release 2.1's patches of the RTL and the bench, the design
+  descriptions of the fixed RTL at both clocks and of release 1.1's RTL
+  under the 2.1 bench, and the make files of both ECOs.
 - `tb/README.rst`, `formal/README.rst`: the testbench and the formal check.
 - `runs/index.rst`: the table of runs and their records, among them
   `ctu_signoff` (sign-off), `ctu_paths` (worst paths), `mbist_bits`
   (per-macro MBIST pass/fail), `equivalence` (the register proof),
   `handoff_views` (the view check), `integration` (clock latency and IR
   drop for the SoC), `eco_reset` (the ECO of 1.1), `ctu_1g1` and
-  `ctu_1g1_paths` (the 1.1 GHz grade and its worst paths) and `release_1_0`,
-  `release_1_1`, `release_2_0`.
+  `ctu_1g1_paths` (the 1.1 GHz grade and its worst paths), `status_fix`,
+  `ctu_status` and `ctu_1g1_status` (release 2.1's fix and its two ECOs)
+  and `release_1_0`, `release_1_1`, `release_2_0`, `release_2_1`.
