@@ -3,45 +3,41 @@ Release 2.1
 
 Release 2.1 of Coastline-CTU fixes three faults of ``STATUS`` in both parts
 (run records ``status_fix``, ``ctu_status`` and ``ctu_1g1_status``). Its
-layouts are commit ``f10a0e1``, built from a fresh clone of that commit with
-an empty build folder and signed off there on 8 threads, beside releases 1.0,
-1.1 and 2.0, which ``make signoff`` rebuilds as the ECOs' starting points.
+layouts are commit ``f10a0e1``; commit ``3f63111`` adds only records and
+documents. The release figures come from one run of ``make signoff`` on a
+fresh clone of ``3f63111`` with an empty build folder, alone on a machine
+with 15 cores and 47 GB, on 8 threads. It rebuilt release 1.0 from the RTL,
+the ECO of 1.1, the grade from the RTL, the functional ECO of 2.1 on 1.1 and
+the spare-gate ECO of 2.1 on the grade, and signed off each with its own
+checks and, for the last four, its hand-off folder and view check.
 
 ==========================================================  ==========  ==========
 step                                                        verdict     wall time
 ==========================================================  ==========  ==========
-``make signoff``: release 1.0 from the RTL to GDS with      see below   5,647 s
-its sign-off and own checks, the ECO of 1.1, the grade
-from the RTL to GDS, the functional ECO of 2.1 on 1.1 and
-the spare-gate ECO of 2.1 on the grade, each with its
-sign-off, own checks and, for the last three, hand-off
-folder and view check
-``make eco-signoff``, run again alone                       PASS        982 s
-``make grade-signoff``, run again alone                     PASS        930 s
+``make signoff`` on a fresh clone of ``3f63111``, alone     PASS        6,932 s
+(exit status 0, at most 15.2 GB resident)
 ``signoff run signoff/ctu_1g1_status.toml --release``       PASS        784 s
 ``signoff run signoff/ctu_status.toml --release``           PASS        722 s
 ==========================================================  ==========  ==========
 
-In the ``make signoff`` run, the sign-off runs of release 1.1
-(``signoff/ctu_eco.toml``) and of the grade (``signoff/ctu_1g1.toml``) were
-killed by the kernel's out-of-memory killer, because a release run of
-``signoff/ctu_1g1_status.toml`` had been started beside them in another
-checkout. Their own checks passed, and the other three sign-off runs passed.
-The two were run again alone with the same make targets on the same build
-folder, after the first run had ended:
-
 .. code-block:: text
 
-   SIGNOFF PASS ctu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS ctu_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS ctu_1g1_status: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS ctu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS ctu_1g1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ctu: 29 passed
+   SIGNOFF PASS ctu_eco: 30 passed
+   SIGNOFF PASS ctu_1g1: 30 passed
+   SIGNOFF PASS ctu_status: 30 passed
+   SIGNOFF PASS ctu_1g1_status: 30 passed
 
-Every own check of the five layouts passed, among them
+Every own check and bad case gave the required verdict, among them
 ``status-bench-frozen``, ``check-wires`` (25 nets routed again) and
-``check-spares`` with the 11 spares used, and the hand-off folders of release
-1.1, the grade and both 2.1 layouts with their view checks.
+``check-spares`` with the 11 spares used, and the checkout was left
+unmodified. The two release runs were made on a fresh clone of ``f10a0e1``.
+
+An earlier run of ``make signoff`` on a fresh clone of ``f10a0e1`` took
+5,647 s, but its sign-off runs of releases 1.1 and 2.0 were killed by the
+out-of-memory killer, because a release run had been started beside them.
+Run again alone on that build, they passed (982 s and 930 s). The single run
+above replaces that composite record, and its figures equal it.
 
 The five final DEFs equal those of the working builds that the records come
 from:
