@@ -183,6 +183,10 @@ CLOCK_SKEW := 40
 MACRO_CLOCK_LEAD := 100
 MACRO_CLOCK_SKEW := 20
 CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_SL
+# Instance names of the macros' own clock gates, which the macro tree then
+# ends at. Left empty, as in releases 1.0 to 2.1, the stage and its command
+# are unchanged.
+MACRO_CLOCK_GATES :=
 SELECT_REGISTERS := u_mbist*sel*
 SETUP_MARGIN := 10
 HOLD_MARGIN := 15
@@ -192,12 +196,12 @@ REPAIR_ENV = DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' \
 
 cts: place
 	@$(STAGE) $(BUILD)/cts/cts \
-	    --inputs $(BUILD)/place/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/fanout.tcl flow/cts.tcl $(PNR_HOOKS) \
+	    --inputs $(BUILD)/place/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/fanout.tcl flow/cts.tcl $(PNR_HOOKS)$(if $(MACRO_CLOCK_GATES), flow/macro_gates.tcl) \
 	    --outputs $(BUILD)/cts/ctu.odb $(BUILD)/cts/ctu.def \
 	    -- "env INPUT_DB=$(BUILD)/place/ctu.odb STAGE_DIR=$(BUILD)/cts $(REPAIR_ENV) \
 	        CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
 	        MACRO_CLOCK_SKEW=$(MACRO_CLOCK_SKEW) CLOCK_DELAY_CELL=$(CLOCK_DELAY_CELL) \
-	        SELECT_REGISTERS='$(SELECT_REGISTERS)' \
+	        SELECT_REGISTERS='$(SELECT_REGISTERS)'$(if $(MACRO_CLOCK_GATES), MACRO_CLOCK_GATES='$(MACRO_CLOCK_GATES)') \
 	        $(PNR) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1"
 
 # Global routing on M2 to M7, which must end with no overflow, then repair
@@ -283,6 +287,7 @@ include grade/grade.mk
 include status/status.mk
 include status/grade_status.mk
 include status/ctu_status.mk
+include lp/lp.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk

@@ -55,12 +55,25 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 
 # Take the macros' clock pins off the clock net, so that the tree is balanced
-# over the registers alone
+# over the registers alone. Where each macro has a clock gate of its own
+# (MACRO_CLOCK_GATES), the gates' clock pins go onto the macro tree in place
+# of the macros' own, and the lead is still measured at the macro pins.
 set macro_pins {}
+set macro_tree_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
         lappend macro_pins $iterm
+        if {![info exists ::env(MACRO_CLOCK_GATES)]} {
+            lappend macro_tree_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+if {[info exists ::env(MACRO_CLOCK_GATES)]} {
+    source [file join [file dirname [info script]] macro_gates.tcl]
+    set macro_tree_pins [place_macro_gates $block $macro_pins $::env(MACRO_CLOCK_GATES)]
+    foreach iterm $macro_tree_pins {
         $iterm disconnect
     }
 }
@@ -77,7 +90,7 @@ set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffe
 lassign [$register_root getLocation] root_x root_y
 $macro_root setLocation $root_x $root_y
 $macro_root setPlacementStatus PLACED
-foreach iterm $macro_pins {
+foreach iterm $macro_tree_pins {
     $iterm connect $macro_net
 }
 build_clock_tree $::env(CLOCK_SLEW) $::env(MACRO_CLOCK_SKEW) -clk_nets clk_macro \
