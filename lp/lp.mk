@@ -1,0 +1,103 @@
+# Release 3.0: the 1.0 GHz part with each macro's clock gated by its enable
+#
+# Release 3.0 is release 2.1's RTL with a clock gate in each memory collar,
+# laid out again at 1.0 GHz in release 1.0's slot, with spare cells. Its
+# sources are a copy of the frozen RTL and bench with release 2.1's patches
+# and the ones here applied, and its flow is release 1.0's stages, run with
+# the variables below into a build folder of its own.
+
+LP_BUILD := build/ctu_lp
+LP_SRC := $(LP_BUILD)/src
+LP_PATCHES := $(STATUS_PATCHES) lp/rtl.patch lp/tb.patch
+LP_COPIED := design.json $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f)
+LP_CASES := $(STATUS_CASES)
+
+# Release 1.0's core, which gives the die, macro places and pins. The macro
+# tree ends at the collars' clock gates.
+LP_VARS := BUILD=$(LP_BUILD) DESIGN_JSON=lp/design_lp.json PERIOD_PS=1000 \
+    CORE_SIZE="$(GRADE_CORE)" MACRO_CLOCK_LEAD=50 SPARE_GROUPS="11x4 6" MACRO_CLOCK_GATES="*.u_macro_gate.u_icg"
+
+.PHONY: lp-sources lp-place lp-cts lp-global-route lp-gds lp-picture lp-handoff lp-check-views lp-check-views-fail \
+        lp-signoff lp-paths lp-early
+
+lp-sources:
+	@$(STAGE) $(LP_SRC)/sources \
+	    --inputs $(LP_COPIED) $(LP_PATCHES) lp/lp.mk \
+	    --outputs $(LP_SRC)/rtl/ctu_macro_clock_gate.sv $(LP_SRC)/tb/ctu_tb.sv \
+	        $(foreach run,$(LP_CASES),$(LP_SRC)/tests/cases/$(run).steps) \
+	    -- "rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/tests $(LP_SRC)/design.json \
+	        && mkdir -p $(LP_SRC) && cp -r design.json rtl tb model $(LP_SRC)/ \
+	        && for p in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < \$$p || exit 1; done \
+	        && python3 $(LP_SRC)/model/gen_cases.py --out $(LP_SRC)/tests/cases $(LP_CASES) \
+	        > $(LP_SRC)/sources.log 2>&1"
+
+# The layout, stage by stage as release 1.0's
+
+lp-place: lp-sources
+	@$(MAKE) --no-print-directory place timing $(LP_VARS)
+
+lp-cts: lp-sources
+	@$(MAKE) --no-print-directory cts $(LP_VARS)
+
+lp-global-route: lp-sources
+	@$(MAKE) --no-print-directory global_route $(LP_VARS)
+
+lp-gds: lp-sources
+	@$(MAKE) --no-print-directory gds $(LP_VARS)
+
+# The routed picture, also copied for the README
+lp-picture: lp-sources
+	@$(MAKE) --no-print-directory final_picture $(LP_VARS)
+	@cp $(LP_BUILD)/final/ctu_final.png doc/ctu_lp_final.png
+
+# Hand-off views of the layout, with its spare cells, and their check. The
+# views are made from the final layout as lp-gds left it, which is not a
+# prerequisite here: every stage command holds the thread count, so a call at
+# another THREADS would lay the part out again.
+
+LP_HANDOFF := $(LP_BUILD)/handoff
+LP_HANDOFF_VARS := $(LP_VARS) HANDOFF_LAYOUT= HANDOFF_FINAL=$(LP_BUILD)/final \
+    HANDOFF=$(LP_HANDOFF) HANDOFF_WORK=$(LP_BUILD)/handoff-work HANDOFF_BUILD=$(LP_BUILD) \
+    HANDOFF_LAYOUT_STAMPS='$(LP_BUILD)/*/*.stamp.json' HANDOFF_CHAINS=$(LP_BUILD)/stitch/chains.tsv \
+    HANDOFF_SPARES=$(LP_BUILD)/place/spares.tsv
+
+lp-handoff:
+	@$(MAKE) --no-print-directory handoff $(LP_HANDOFF_VARS)
+
+lp-check-views:
+	@$(MAKE) --no-print-directory check-views $(LP_HANDOFF_VARS)
+
+lp-check-views-fail:
+	@$(MAKE) --no-print-directory check-views-fail $(LP_HANDOFF_VARS)
+
+# Sign-off of the layout, then the project's own checks on it. The macro path
+# check times the macro clock gates' enables as macro inputs.
+
+LP_SIGNOFF_OUT := build/signoff/ctu_lp
+LP_CHECK_VARS := $(LP_VARS) CHECK_DEF=$(LP_BUILD)/final/ctu.def CHECK_NETLIST=$(LP_BUILD)/final/ctu.v \
+    CHECK_CHAINS=$(LP_BUILD)/stitch/chains.tsv CHECK_DESIGN=lp/design_lp.json \
+    SIGNOFF_OUT=$(LP_SIGNOFF_OUT) CHECKS_BUILD=build/checks-lp SPARES_BUILD=$(LP_BUILD) \
+    POINTS_NETLIST=$(LP_BUILD)/final/ctu.v POINTS_DESIGN=$(LP_SRC)/design.json POINTS_BUILD=build/equiv-points-lp \
+    MACRO_GATES="*.u_macro_gate.u_icg" MACRO_GATE_COUNT=20
+LP_CHECKS := check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan \
+    check-spares equivalence-points lp-check-views lp-check-views-fail
+
+lp-signoff: lp-gds lp-picture
+	@mkdir -p $(dir $(LP_SIGNOFF_OUT))
+	@echo "sign-off: signoff run signoff/ctu_lp.toml, log in $(LP_SIGNOFF_OUT).log"
+	@status=0; \
+	signoff run signoff/ctu_lp.toml --out $(LP_SIGNOFF_OUT) > $(LP_SIGNOFF_OUT).log 2>&1 || status=1; \
+	grep -E "^(FAIL|SIGNOFF)" $(LP_SIGNOFF_OUT).log; \
+	for check in $(LP_CHECKS); do \
+	    echo "sign-off of release 3.0: make $$check"; \
+	    $(MAKE) --no-print-directory $$check $(LP_CHECK_VARS) || { echo "sign-off: $$check failed on release 3.0"; status=1; }; \
+	done; \
+	exit $$status
+
+# Worst paths of the signed-off layout
+lp-paths:
+	@$(MAKE) --no-print-directory paths $(LP_VARS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT)
+
+# Sign-off's early checks on the placed design
+lp-early: lp-place
+	signoff run signoff/ctu_lp.toml --early $(LP_BUILD)/place/ctu.def --out $(LP_BUILD)/early

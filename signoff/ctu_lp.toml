@@ -1,0 +1,16 @@
+include = ["signoff/ctu.limits.toml", "signoff/ctu_common.toml"]
+name = "ctu_lp"
+design = "lp/design_lp.json"
+
+[vars]
+period_ps = "1000"
+
+[files]
+synth = "build/ctu_lp/synth/ctu.v"
+def = "build/ctu_lp/final/ctu.def"
+gds = "build/ctu_lp/final/ctu.gds"
+
+# Release 3.0 takes release 1.0's slot, so its boundary is release 1.0's
+[frozen]
+start = "build/ctu/final/ctu.def"
+keep = ["ports", "pins", "pin_order", "outline"]
