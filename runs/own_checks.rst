@@ -27,6 +27,8 @@ variable               default                               used by
 ``CHECK_CHAINS``       ``build/ctu/stitch/chains.tsv``       ``check-scan``
 ``SIGNOFF_OUT``        ``build/signoff/ctu``                 ``check-macro-paths`` on the final layout
 ``CHECK_DESIGN``       ``design.json``                       ``check-xprop``, for its RTL run
+``MACRO_GATES``        empty                                 ``check-macro-paths``, the macros' clock gates
+``MACRO_GATE_COUNT``   empty                                 ``check-macro-paths``, how many gates there are
 =====================  ====================================  ===================================================
 
 ``make eco-signoff`` runs ``check-scan``, ``check-xprop``,
@@ -131,6 +133,19 @@ database and SPEF, with the Liberty files that sign-off read, and says so.
 That branch was run once on a stand-in folder (the early sign-off database,
 with a SPEF of wires estimated from placement and no clock tree) to see that
 it runs. Its slacks mean nothing and are not recorded.
+
+A layout that gates each macro's clock names the gate instances in
+``MACRO_GATES`` (for example ``*.u_macro_gate.u_icg``) and their number in
+``MACRO_GATE_COUNT``. Every path into a gate's ENA pin is then judged as a
+macro input path, with the same margin, because the gate's clock pin sees the
+clock before the macro's does and its setup is larger, so its enable is
+required earlier than the macro's ``ce_in``. The check fails if the pattern
+does not match exactly that many gates, if a gate has no ENA pin or no timed
+path into it, or if a path into an enable is under the margin. The enables'
+slacks must also agree with sign-off's within 1 ps. Sign-off's worst path to
+an ENA pin is the worst path into that gate, so where sign-off's own paths
+already hold a short macro or enable path, the gates are judged from them.
+Without ``MACRO_GATES`` the check times only the macro pins.
 
 SLVT share. Tap cells and other cells without pins are left out of the count,
 which gives the higher share. With the 11,533 taps counted the share is 4.25%.

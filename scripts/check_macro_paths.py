@@ -23,6 +23,12 @@ def instance_of(pin):
     return pin.rsplit("/", 1)[0]
 
 
+def gate_enable(pattern):
+    """Matcher of the enable pins of the gates that a cell pattern names, with only * and ? as wildcards."""
+    text = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.compile(rf"({text})/ENA").fullmatch
+
+
 def read_facts(path):
     """Macro pins and the worst setup path to each endpoint, from sign-off's timing of one mode and corner."""
     macro_pins = set()
@@ -50,14 +56,16 @@ def read_facts(path):
 
 
 def run_timer(checker, args, environment, label):
-    """Time the macro paths in OpenROAD; give (side, slack in ps, start, end) for each path, and the macro count."""
+    """Time the macro paths in OpenROAD; give (side, slack in ps, start, end) for each path, the macro count and,
+    with --gates, the gates that matched and those without an enable pin."""
     out = os.path.join(args.build, f"{label}.tsv")
     log = os.path.join(args.build, f"{label}.log")
     if os.path.exists(out):
         os.remove(out)
     command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", TIMER]
     environment = dict(os.environ, PROJECT_ROOT=ROOT, MACRO_OUT=os.path.abspath(out),
-                       MACRO_SDC=os.path.abspath(args.sdc), MACRO_MASTERS=args.masters, **environment)
+                       MACRO_SDC=os.path.abspath(args.sdc), MACRO_MASTERS=args.masters, MACRO_GATES=args.gates or "",
+                       **environment)
     checker.progress(f"timing the macro paths in OpenROAD ({label}); log {log}")
     start = time.time()
     with open(log, "w") as handle:
@@ -69,6 +77,8 @@ def run_timer(checker, args, environment, label):
     need(out)
     paths = []
     macros = None
+    gates = None
+    no_enable = []
     ended = False
     with open(out) as handle:
         for number, line in enumerate(handle, 1):
@@ -77,13 +87,19 @@ def run_timer(checker, args, environment, label):
                 macros = int(fields[1])
             elif fields[0] in ("from", "to") and len(fields) == 4:
                 paths.append((fields[0], float(fields[1]), fields[2], fields[3]))
+            elif args.gates and fields[0] == "gates" and len(fields) == 2:
+                gates = int(fields[1])
+            elif args.gates and fields[0] == "no_enable" and len(fields) == 2:
+                no_enable.append(fields[1])
+            elif args.gates and fields[0] == "gate" and len(fields) == 4:
+                paths.append((fields[0], float(fields[1]), fields[2], fields[3]))
             elif fields == ["end"]:
                 ended = True
             else:
                 raise ValueError(f"{out} line {number}: not understood: {line.strip()!r}")
-    if not ended or macros is None:
+    if not ended or macros is None or (args.gates and gates is None):
         raise ValueError(f"{out} is incomplete")
-    return paths, macros
+    return paths, macros, (gates, no_enable)
 
 
 def signoff_settings(folder):
@@ -138,6 +154,25 @@ def judge_short(checker, into, out, margin):
     return worst
 
 
+def judge_gates(checker, paths, gates, no_enable, args, source):
+    """Items of the paths into the enables of the macro clock gates, judged as macro input paths."""
+    group = [path for path in paths if path[0] == "gate"]
+    timed = {instance_of(path[3]) for path in group}
+    detail = (f"{gates} gates {args.gates} found, {args.gate_count} expected, {len(timed)} with paths into ENA "
+              f"({source})")
+    if no_enable:
+        detail += f"; {len(no_enable)} without an ENA pin, first {no_enable[0]}"
+    checker.item("gates timed", gates == args.gate_count and len(timed) == gates and not no_enable, detail)
+    short = [path for path in group if path[1] < args.margin]
+    slack = min((path[1] for path in group), default=None)
+    for path in sorted(group, key=lambda path: path[1])[:3]:
+        print(f"      gate   {path[1]:8.1f} ps  {path[2]} -> {path[3]}")
+    checker.item("paths into gates", group and not short,
+                 f"{len(group)} enable endpoints, worst {'-' if slack is None else f'{slack:.1f} ps'}, "
+                 f"{len(short)} under {args.margin:.0f} ps")
+    return slack
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", help="sign-off's output folder of the final layout")
@@ -146,6 +181,8 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--masters", default="fakeram*")
+    parser.add_argument("--gates", help="pattern of the macro clock gates, whose ENA paths are judged as macro inputs")
+    parser.add_argument("--gate-count", type=int, help="number of gates that --gates must match")
     parser.add_argument("--margin", type=float, default=50.0, help="ps")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -154,14 +191,20 @@ def main():
     checker = Checker("check-macro-paths")
     if bool(args.signoff) == bool(args.placed):
         parser.error("give exactly one of --signoff and --placed")
+    if bool(args.gates) != (args.gate_count is not None) or (args.gates and args.gate_count < 1):
+        parser.error("give --gates with a --gate-count of at least 1")
     need(args.sdc)
     os.makedirs(args.build, exist_ok=True)
 
     if args.placed:
         need(args.placed)
-        paths, macros = run_timer(checker, args, {"MACRO_SOURCE": "placed", "MACRO_DEF": os.path.abspath(args.placed),
-                                                  "PLATFORM_DIR": os.environ.get("PLATFORM_DIR", "")}, "placed")
+        paths, macros, (gates, no_enable) = run_timer(
+            checker, args, {"MACRO_SOURCE": "placed", "MACRO_DEF": os.path.abspath(args.placed),
+                            "PLATFORM_DIR": os.environ.get("PLATFORM_DIR", "")}, "placed")
         worst = judge(checker, paths, macros, args.margin, "placement estimate, ideal clocks")
+        if args.gates:
+            worst["into gates"] = judge_gates(checker, paths, gates, no_enable, args,
+                                              "placement estimate, ideal clocks")
     else:
         folder = os.path.join(args.signoff, "timing", args.mode, args.corner)
         facts = os.path.join(folder, "sta.tsv")
@@ -171,27 +214,44 @@ def main():
         macro_names = {instance_of(pin) for pin in macro_pins}
         into = [("to", slack, start, end) for slack, start, end in slacks if end in macro_pins]
         out = [("from", slack, start, end) for slack, start, end in slacks if instance_of(start) in macro_names]
+        # Sign-off's worst path to a gate's ENA is the worst path into the gate, so it is judged as it stands
+        enables = gate_enable(args.gates) if args.gates else lambda end: False
+        gated = [("gate", slack, start, end) for slack, start, end in slacks if enables(end)]
         # Sign-off keeps one path an endpoint, so a slow endpoint reached from elsewhere may hide a macro path.
-        hidden = [(slack, start, end) for slack, start, end in slacks
-                  if slack < args.margin and end not in macro_pins and instance_of(start) not in macro_names]
+        hidden = [(slack, start, end) for slack, start, end in slacks if slack < args.margin
+                  and end not in macro_pins and instance_of(start) not in macro_names and not enables(end)]
         checker.progress(f"{len(macro_names)} macros, {len(slacks)} setup endpoints, {len(into)} into macros, "
-                         f"{len(out)} whose worst path starts at a macro, {len(hidden)} others under "
-                         f"{args.margin:.0f} ps")
+                         f"{len(out)} whose worst path starts at a macro, "
+                         + (f"{len(gated)} into gate enables, " if args.gates else "")
+                         + f"{len(hidden)} others under {args.margin:.0f} ps")
         # Judge a short macro path in sign-off's own paths at once
-        if any(path[1] < args.margin for path in into + out):
+        if any(path[1] < args.margin for path in into + out + gated):
             checker.progress("sign-off's own paths already hold a macro path under the margin")
             worst = judge_short(checker, into, out, args.margin)
+            if args.gates:
+                worst["into gates"] = judge_gates(checker, gated, len({instance_of(path[3]) for path in gated}),
+                                                  [], args, "sign-off's own paths")
         else:
             # Time every macro path again, since an endpoint's worst path often starts elsewhere
             checker.progress("sign-off keeps one path an endpoint, so the macro paths are timed again on "
                              "sign-off's database and SPEF")
-            paths, macros = run_timer(checker, args, signoff_settings(folder), "signoff")
+            paths, macros, (gates, no_enable) = run_timer(checker, args, signoff_settings(folder), "signoff")
             worst = judge(checker, paths, macros, args.margin, "OpenROAD on sign-off's database and SPEF")
             mismatched = [(slack, end) for slack, _, end in slacks if end in macro_pins
                           and not any(abs(path[1] - slack) < 1.0 for path in paths if path[3] == end)]
             checker.item("agreement", not mismatched,
                          f"{len(into) - len(mismatched)} of {len(into)} macro input endpoints within 1 ps of "
                          f"sign-off's slack" + (f"; first apart: {mismatched[0][1]}" if mismatched else ""))
+            if args.gates:
+                worst["into gates"] = judge_gates(checker, paths, gates, no_enable, args,
+                                                  "OpenROAD on sign-off's database and SPEF")
+                signed = {end: slack for slack, _, end in slacks}
+                apart = [path[3] for path in paths if path[0] == "gate"
+                         and not (path[3] in signed and abs(signed[path[3]] - path[1]) < 1.0)]
+                count = len([path for path in paths if path[0] == "gate"])
+                checker.item("gate agreement", not apart,
+                             f"{count - len(apart)} of {count} gate enable endpoints within 1 ps of sign-off's "
+                             f"slack" + (f"; first apart: {apart[0]}" if apart else ""))
 
     figure = ", ".join(f"{label} {'-' if slack is None else f'{slack:.1f} ps'}" for label, slack in worst.items())
     checker.finish(f"worst setup slack {figure} in {args.mode} at {args.corner} (margin {args.margin:.0f} ps)")

@@ -45,8 +45,15 @@ check-scan:
 check-xprop:
 	@$(XPROP_CHECK) --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/xprop
 
+# A layout whose macros have clock gates names them, and their paths into ENA
+# are judged as macro inputs, for example MACRO_GATES='*.u_macro_gate.u_icg'
+# with MACRO_GATE_COUNT=20
+MACRO_GATES :=
+MACRO_GATE_COUNT :=
+MACRO_GATE_OPTIONS = $(if $(MACRO_GATES), --gates '$(MACRO_GATES)' --gate-count $(MACRO_GATE_COUNT))
+
 check-macro-paths:
-	@$(MACRO_PATHS_CHECK) $(MACRO_TIMING) --build $(CHECKS_BUILD)/macro_paths
+	@$(MACRO_PATHS_CHECK) $(MACRO_TIMING)$(MACRO_GATE_OPTIONS) --build $(CHECKS_BUILD)/macro_paths
 
 check-vt:
 	@$(VT_CHECK) --netlist $(CHECK_NETLIST)

@@ -42,5 +42,35 @@ foreach side {from to} {
                              [sta::get_full_name [$end pin]]] \t]
     }
 }
+
+# Write the worst path into the enable of every macro clock gate
+if {$::env(MACRO_GATES) ne ""} {
+    set gates [get_cells -quiet $::env(MACRO_GATES)]
+    puts $out "gates\t[llength $gates]"
+    set enables {}
+    foreach gate $gates {
+        set enable {}
+        foreach pin [get_pins -of_objects $gate] {
+            if {[get_property $pin lib_pin_name] eq "ENA"} {
+                set enable $pin
+            }
+        }
+        if {$enable eq ""} {
+            puts $out "no_enable\t[sta::get_full_name $gate]"
+        } else {
+            lappend enables $enable
+        }
+    }
+    # Ask only for named enables, since an empty -to would time every endpoint
+    if {[llength $enables]} {
+        foreach end [sta::find_timing_paths -path_delay max -to $enables -group_path_count 10000000 \
+                         -endpoint_path_count 1] {
+            set start [sta::get_full_name [get_property $end startpoint]]
+            puts $out [join [list gate [format %.6f [expr {[$end slack] * 1e12}]] $start \
+                                 [sta::get_full_name [$end pin]]] \t]
+        }
+    }
+}
+
 puts $out "end"
 close $out
