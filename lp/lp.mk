@@ -31,6 +31,40 @@ lp-sources:
 	        && python3 $(LP_SRC)/model/gen_cases.py --out $(LP_SRC)/tests/cases $(LP_CASES) \
 	        > $(LP_SRC)/sources.log 2>&1"
 
+# Macro enable duty of release 2.1's workload, and the power that gated macro
+# clocks leave, from release 2.1's sign-off run
+lp-ce-duty: status-sources lp-sources
+	@python3 lp/ce_duty.py --design status/design_fixed.json --simulator '$(SIM_RUN)' \
+	    --cells $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    --gate-libraries $(PLATFORM_DIR)/lib/NLDM --signoff build/signoff/ctu_status --build build/lp/ce_duty
+
+# Release 3.0's bench on release 2.1's ungated RTL: the macro clock check must fail every run
+LP_UNGATED := build/lp/ungated
+LP_UNGATED_OUT := build/signoff/lpbench-ungated
+
+lp-bench-ungated: status-sources lp-sources
+	@mkdir -p $(LP_UNGATED) $(dir $(LP_UNGATED_OUT))
+	@python3 -c 'import json; design = json.load(open("lp/design_lp.json")); \
+	    design["files"] = json.load(open("status/design_fixed.json"))["files"]; \
+	    json.dump(design, open("$(LP_UNGATED)/design.json", "w"), indent=2)'
+	@printf 'include = ["signoff/ctu.limits.toml", "signoff/ctu_common.toml"]\nname = "ctu_lp_ungated"\ndesign = "%s"\n\n[vars]\nperiod_ps = "1000"\n' \
+	    $(LP_UNGATED)/design.json > $(LP_UNGATED)/ctu_lp_ungated.toml
+	@signoff run $(LP_UNGATED)/ctu_lp_ungated.toml --only design,bench --out $(LP_UNGATED_OUT) > $(LP_UNGATED_OUT).log 2>&1; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(LP_UNGATED_OUT).log; \
+	grep -rh --include="*.log" "^BENCH FAIL" $(LP_UNGATED_OUT)/bench | sort -u; \
+	runs=$$(ls $(LP_UNGATED_OUT)/bench/run.*.log | wc -l); \
+	caught=$$(grep -l "^BENCH FAIL .* rising edges at clk against" $(LP_UNGATED_OUT)/bench/run.*.log | wc -l); \
+	grep -q "^PASS  design" $(LP_UNGATED_OUT).log && [ $$runs -eq 12 ] && [ $$caught -eq $$runs ] \
+	    || { echo "FAIL lp-bench-ungated: the clock check failed $$caught of $$runs runs on the 2.1 RTL, not all 12"; exit 1; }; \
+	echo "PASS lp-bench-ungated: the clock check fails all $$runs runs on the 2.1 RTL, as it must"
+
+# Hand mutants of the macro clock gate, each run through the bench with and
+# without the clock check
+lp-gate-mutants: lp-sources
+	@python3 lp/gate_mutants.py
+
+.PHONY: lp-ce-duty lp-bench-ungated lp-gate-mutants
+
 # The layout, stage by stage as release 1.0's
 
 lp-place: lp-sources
