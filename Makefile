@@ -285,6 +285,7 @@ final_picture: final
 include eco/eco.mk
 include grade/grade.mk
 include status/status.mk
+include lp/errata.mk
 include status/grade_status.mk
 include status/ctu_status.mk
 include lp/lp.mk

@@ -415,16 +415,56 @@ these errata and the software workaround for each:
        queues it, 4 cycles later, so a read right behind a delta shows an
        idle engine and the update follows about 175 cycles later.
      - serious
-     - Trust ``engine_busy`` = 0 only from a read whose header is sent at
+     - Trust ``engine_busy`` = 0 only from a read whose header moves at
        least 8 cycles after the last word of the last delta, or wait for the
        last expected update packet at the output before a reset or a clock
-       stop.
+       stop. The block needs 2 of these cycles in every state (see below).
    * - R28
      - A ``sym_strobe`` pulse sampled at edge L+3 of a reset counts in
        ``SYMBOLS`` and flips the half once the reset ends.
      - minor
      - Keep ``sym_strobe`` low while ``rst_n`` is low and for 4 cycles after
        it rises.
+
+The rule of R27 holds in every state of the block with 6 cycles to spare.
+In releases 1.0 to 2.0, ``engine_busy`` is the sequencer's ``entry_valid[0]``.
+If the last word of a delta moves at the input at rising edge P, the delta
+is in the sequencer's queue from edge P + 4, and no step on the way can
+wait:
+
+======== ========================================== ===========================================================
+edge     step                                       what keeps it on time
+======== ========================================== ===========================================================
+P        the last word moves                        The input lets the last word of a delta in only while the
+                                                    sequencer's window is open, which needs an empty queue or
+                                                    one update in its last 20 tile reads of phase E or in its
+                                                    write-back.
+P + 1    the ingress takes it and sets              At most one word waits ahead of it, and that word is taken
+         ``push_pending``                           in the cycle before. An anchor's last tile is written before
+                                                    the first factor word is taken.
+P + 2    its factor write ends                      With the window open every queued update is loaded, so the
+                                                    factor loader stays idle until this delta is pushed and
+                                                    holds neither a factor bank nor the weights macro.
+P + 3    the ingress pushes the delta               The weights were written at most two cycles after the
+                                                    header was taken, eight words earlier.
+P + 4    the queue holds the delta                  The push has no condition.
+======== ========================================== ===========================================================
+
+A read whose header moves at edge P + k is taken by the configuration
+registers at edge P + k + 2 at the earliest and samples ``STATUS`` in the
+cycle after it, so it finds the delta for every k of 2 or more. With k = 1
+it samples after edge P + 3 and reads 0 unless another update is still in
+the queue then, so an update ahead that leaves the queue at edge P + 3 or
+earlier gives 0 as well. The factor loader and an anchor in progress hold
+only the words ahead of a delta's last word, which then waits at the input
+for the window. Output backpressure holds phase E and the read responses,
+which makes a read later, never earlier. A read sent ahead of the delta that
+waits in the configuration registers behind responses held at the output
+can still sample before edge P + 4, and then reads 0. Release 2.1 shows the
+delta from edge P + 1 on. The testbench reads ``STATUS`` 1 and 2 cycles
+behind a delta in each of these states, and reads held from before a delta,
+on release 1.1's RTL and on release 2.1's (testbench notes, section Reads
+right behind a delta).
 
 Estimates
 ---------
