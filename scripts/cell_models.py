@@ -66,6 +66,19 @@ class Models:
                 missing.append(master)
         return missing
 
+    def cover_masters(self, masters):
+        """Find a model for each kit cell that RTL instantiates by name; return those left without one."""
+        missing = []
+        for master in sorted(masters):
+            if master in self.known or master in self.macros:
+                continue
+            twin = VT_SUFFIX.sub("_ASAP7_75t_R", master)
+            if twin != master and twin in self.known:
+                self.generated[master] = twin
+            else:
+                missing.append(master)
+        return missing
+
     def directions(self, master):
         ports = self.known.get(self.generated.get(master, master)) or self.macros.get(master) or []
         return dict(ports)

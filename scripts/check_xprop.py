@@ -12,6 +12,7 @@ from netlist import Netlist
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 TESTBENCH = os.path.join(HERE, "xprop_tb.sv")
+KIT_CELL = re.compile(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b")
 
 
 def run(checker, args, label, files):
@@ -74,8 +75,24 @@ def main():
         with open(args.design) as handle:
             rtl = json.load(handle)["files"]
         need(*rtl)
-        unknown = run(checker, args, "rtl", kit_files(args.platform) + args.macro_models + rtl + [TESTBENCH])
-        figures.append(f"RTL {'?' if unknown is None else unknown}")
+        # Kit cells of other threshold voltages that the RTL names, as their RVT model
+        masters = set()
+        for path in rtl:
+            with open(path) as handle:
+                masters.update(KIT_CELL.findall(handle.read()))
+        models = Models(args.platform, args.macro_models)
+        missing = models.cover_masters(masters)
+        if models.generated or missing:
+            checker.item("rtl cell models", not missing,
+                         f"{len(models.generated)} kit cells of the RTL as their RVT model"
+                         + (f"; no model for {', '.join(missing)}" if missing else ""))
+        if missing:
+            figures.append("RTL ?")
+        else:
+            files = (models.write(os.path.join(args.build, "rtl_cells.v")) if models.generated
+                     else kit_files(args.platform) + args.macro_models)
+            unknown = run(checker, args, "rtl", files + rtl + [TESTBENCH])
+            figures.append(f"RTL {'?' if unknown is None else unknown}")
 
     # Netlist, every flop starting unknown
     if args.netlist:
