@@ -18,7 +18,7 @@ LP_VARS := BUILD=$(LP_BUILD) DESIGN_JSON=lp/design_lp.json PERIOD_PS=1000 \
     CORE_SIZE="$(GRADE_CORE)" MACRO_CLOCK_LEAD=50 SPARE_GROUPS="11x4 6" MACRO_CLOCK_GATES="*.u_macro_gate.u_icg"
 
 .PHONY: lp-sources lp-place lp-cts lp-global-route lp-gds lp-picture lp-handoff lp-check-views lp-check-views-fail \
-        lp-signoff lp-paths lp-early
+        lp-signoff lp-paths lp-early lp-gate-timing lp-clock-latency
 
 lp-sources:
 	@$(STAGE) $(LP_SRC)/sources \
@@ -135,3 +135,15 @@ lp-paths:
 # Sign-off's early checks on the placed design
 lp-early: lp-place
 	signoff run signoff/ctu_lp.toml --early $(LP_BUILD)/place/ctu.def --out $(LP_BUILD)/early
+
+# Delay of each macro clock gate and slew at its macro's clock pin, at each
+# of sign-off's corners, on the signed-off layout
+lp-gate-timing:
+	@python3 scripts/macro_gate_timing.py --signoff $(LP_SIGNOFF_OUT) --sdc $(MACRO_SDC) \
+	    --gates '*.u_macro_gate.u_icg' --build build/integration-lp
+
+# Clock insertion delay at both corners, with the macros measured at their
+# own clock pins behind the gates
+lp-clock-latency:
+	@$(MAKE) --no-print-directory clock-latency DOC_LAYOUT=$(LP_BUILD)/final DOC_SIGNOFF=$(LP_SIGNOFF_OUT) \
+	    DOC_BUILD=build/integration-lp
