@@ -50,6 +50,13 @@ step status-function signoff_step build/ci/status-function run signoff/ctu_statu
 step grade-status-function signoff_step build/ci/grade-status-function run signoff/ctu_1g1_status.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-status-function
 step status-bench-frozen make status-bench-frozen
+step errata-bench make errata-bench
+step errata-bench-fixed make errata-bench-fixed
+step errata-mutant make errata-mutant
+step lp-sources make lp-sources
+step lp-function signoff_step build/ci/lp-function run signoff/ctu_lp.toml \
+    --only lock,design,bench --out build/signoff/ci-lp-function
+step lp-bench-ungated make lp-bench-ungated
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
@@ -58,6 +65,7 @@ step early make early
 step grade-place make grade-place
 step grade-early make grade-early
 step grade-spares make check-spares CHECK_STAGE=place
+step lp-place make lp-place
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
 step formal make formal formal-broken
