@@ -104,6 +104,13 @@ model cannot place such a read. The term is kept, because ``push_pending``
 can outlast the cycle of the push while the loader holds the weights macro.
 The testbench notes list it as not checked.
 
+A later step kills it (``lp/errata_tb.patch``, run ``busy_reads``, ``make
+errata-mutant``): a ``STATUS`` read held in the configuration registers by
+output backpressure from before a delta is released 1 or 2 cycles after the
+delta's last word, and the step gives its expected value itself. With the
+mutant, the reads at 1 and 2 cycles return 0 where 0x10 is expected
+(responses 26 and 29).
+
 The bench also ran in the team simulator on the same sources (all 12 runs
 pass on the fixed RTL, and the same three fail on the 1.1 RTL). There the
 ``reset_random`` run starts from unknown values instead of random ones,

@@ -186,6 +186,9 @@ Open, and listed in `signoff/pending`:
   the lanes, none short of tracks, and detailed routing is clean. A lower
   placement density removed them but left the collar write paths 75 ps
   short (run `ctu_1g1`, section Global routing).
+- The incremental global route of release 2.1's 1.0 GHz ECO ends with one
+  such edge, which release 1.1's edit did not leave; it has free tracks and
+  detailed routing is clean (run `ctu_status`).
 
 Known limits of what was checked:
 
@@ -229,22 +232,33 @@ Known limits of what was checked:
 - The grade's views and figures come from its own layout: its clock tree is
   shorter than release 1.1's, so its Liberty arcs and insertion delay differ
   (integration notes, section The 1.1 GHz grade).
-- Of 21 mutants written by hand on release 2.1's new RTL lines, one
-  survives: `engine_busy` without its `push_pending` term. A read behind a
-  delta is taken no earlier than the push, and the packet-level model cannot
-  place a read that waits in the configuration registers from before the
-  delta, so the bench cannot see that term (run record `status_fix`). The
-  sign-off's own mutant draw kills both mutants that fall on the new lines.
-- The bench reads `engine_busy` 1 to 8 cycles behind a delta with the
-  engine idle; the errata's 8-cycle rule for releases 1.0 to 2.0 rests on
-  those reads, and a delta whose last write waits for the factor loader can
-  take a cycle or two longer to reach the queue.
+- Of 21 mutants written by hand on release 2.1's new RTL lines, 20 are
+  killed by release 2.1's bench. The last, `engine_busy` without its
+  `push_pending` term, is killed by the errata steps (`make errata-mutant`):
+  a `STATUS` read held in the configuration registers by output
+  backpressure from before a delta, released 1 or 2 cycles after the delta's
+  last word, with its expected value given by the step. Those steps run in a
+  bench run of their own (`busy_reads`, `signoff/ctu_errata.toml`), since the
+  sign-off allows 12 runs a bench, so sign-off's coverage and mutant draw do
+  not see them.
+- The errata's rule for releases 1.0 to 2.0, trust `engine_busy` = 0 only
+  from a read sent at least 8 cycles after a delta's last word, rests on a
+  bound derived from release 1.1's RTL: the delta is in the queue 4 cycles
+  after its last word in every state, so 2 cycles suffice (integration
+  notes, section Release 2.1 and errata). The derivation was checked by
+  simulation over the release runs and 240 random-traffic runs, and by bench
+  steps 1 and 2 cycles behind a delta in each delaying state on release
+  1.1's and 2.1's RTL (`make errata-bench`, `make errata-bench-fixed`); it is
+  not proved formally. A read sent before the delta and held behind
+  responses at the output can still read 0 on those releases, which the
+  rule does not cover.
 - The functional ECO of the 1.0 GHz part added a tie cell where one AND gate
   would have served, the router moved the wires of three neighbouring nets
   (25 nets rerouted in all), and its incremental global route ends with one
-  gcell edge one track over capacity; detailed routing is clean (run
-  `ctu_status`). Only the grade's metal-only ECO holds every other wire, as
-  `check-wires` shows.
+  gcell edge one track over capacity, listed in `signoff/pending` with the
+  other two overflow rows; detailed routing is clean (run `ctu_status`).
+  Only the grade's metal-only ECO holds every other wire, as `check-wires`
+  shows.
 
 Using it
 --------
