@@ -75,6 +75,25 @@ ctu_eco,setup_slack_ns,0.036082
 ctu_eco,synth_cells,54688
 ctu_eco,timed_endpoints,84776
 ctu_eco,wire_length_um,1.0787e+06
+ctu_lp,bench_busy_end_ns,71376
+ctu_lp,bench_busy_start_ns,3504
+ctu_lp,bench_latency_cycles,296
+ctu_lp,bench_mbist_cycles,5132
+ctu_lp,bench_sweep_cycles,22602
+ctu_lp,bench_update_cycles,248
+ctu_lp,cell_area_um2,10560.6
+ctu_lp,core_area_um2,70570.3
+ctu_lp,die_area_um2,71734.5
+ctu_lp,excepted_endpoints,8
+ctu_lp,exceptions,11
+ctu_lp,hold_slack_ns,0.014187
+ctu_lp,max_delays_ns,1
+ctu_lp,period_ns,1
+ctu_lp,power_mw,125.544
+ctu_lp,setup_slack_ns,0.042541
+ctu_lp,synth_cells,54903
+ctu_lp,timed_endpoints,84888
+ctu_lp,wire_length_um,1.06221e+06
 ctu_status,bench_busy_end_ns,71376
 ctu_status,bench_busy_start_ns,3504
 ctu_status,bench_latency_cycles,296

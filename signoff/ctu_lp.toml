@@ -14,3 +14,10 @@ gds = "build/ctu_lp/final/ctu.gds"
 [frozen]
 start = "build/ctu/final/ctu.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# The workload power that gated macro clocks leave, derived before the layout
+# from release 2.1's sign-off and each macro's enable duty in the busy window
+# (specification, section Release 3.0: macro clock gating): 126.1 mW, plus 3%
+[[goal]]
+figure = "power_mw"
+max = 129.9
