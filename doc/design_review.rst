@@ -10,7 +10,9 @@ layout and R20 from a simulation of release 1.0's RTL. R21 to R25 were
 worked through for the 1.1 GHz grade before its layout, and R26 to R28 come
 from reading the configuration registers against MBIST starts, updates and
 resets in short directed simulations of release 2.0's RTL, each then
-reproduced in the bench. The last column
+reproduced in the bench. R29 to R34 come from a reading of release 3.0's
+plan against the released RTL, constraints, clock tree stage and the kit's
+Liberty, before its RTL was written. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -259,3 +261,64 @@ run ``ctu_signoff`` in the run records.
        states the outcome.
      - bench run ``test=reset`` of release 2.1, with a strobe at each edge
        from S to L+4 of a reset; run ``status_fix``
+   * - R29
+     - The macro clock pin loads 25 fF. ``ctu_clock_gate``'s ICGx1, which
+       the flow may not resize, drives it with about 220 ps of slew at TT and
+       357 ps at SS, against the clock-pin slew limit of 60 ps, and with 184
+       ps of delay at SS, which the register tree would absorb at a cost of
+       about 18 ps of OCV on every macro and port path.
+     - serious
+     - A wrapper of its own, ``ctu_macro_clock_gate``, on the kit's
+       ICGx8DC, in its SLVT flavour for the shortest delay and enable setup,
+       placed beside the macro's clock pin. Release 3.0.
+     - sign-off's clock-pin slew check of ``ctu_lp`` (19.6 to 20.7 ps at TT)
+       and ``make lp-gate-timing``; run ``ctu_lp``
+   * - R30
+     - The busy window holds about three sweeps, so an inverse bank is
+       enabled in about 4.2% of its cycles and a delta bank in about 1%. A
+       power goal taken from the gross 54 mW of macro clock energy would
+       miss; the saving is about 52 mW.
+     - minor
+     - The goal comes from each macro's counted enable cycles in the window
+       (specification, section Release 3.0: macro clock gating): 126.1 mW
+       derived, 129.9 mW allowed.
+     - ``make lp-ce-duty``; sign-off's power goal of ``ctu_lp``; run
+       ``ctu_lp``
+   * - R31
+     - The clock tree stage moves every macro clock pin onto ``clk_macro``,
+       which would leave the gates on the register tree and the gated nets
+       unbuffered, or would change release 2.1's layout if it moved the
+       gates.
+     - minor
+     - With ``MACRO_CLOCK_GATES`` set, the stage places each gate at its
+       macro's clock pin and puts the gates' clock pins on the macro tree;
+       left empty, its command is unchanged. Release 3.0 only.
+     - release 1.0's clock tree stage run again with the new script writes
+       the same DEF; runs ``ctu_lp`` and ``release_3_0``
+   * - R32
+     - ``check-macro-paths`` times the macro pins only, so a gate enable
+       short of the 50 ps margin would pass it.
+     - minor
+     - ``MACRO_GATES`` and ``MACRO_GATE_COUNT`` add every path into a gate's
+       enable to the macro input paths, with the same margin.
+     - ``check-macro-paths`` on ``ctu_lp`` and its bad cases
+       ``short_enable`` and ``missing_gates``; run ``own_checks``
+   * - R33
+     - The formal model of the ICG keeps every gate open, so the inverse
+       store proof cannot see the macro gating.
+     - minor
+     - Stated in the specification (section Clock gating). The bench
+       counts each macro's clock edges against its enabled cycles in every
+       run, and the proof is left as it is.
+     - release 3.0's bench, which fails every run on release 2.1's
+       ungated RTL (``make lp-bench-ungated``); run ``ctu_lp``
+   * - R34
+     - The specification's rule that every clock gate takes ``test_mode``
+       on its test enable does not hold for the macro gates, whose test
+       enable is tied low.
+     - minor
+     - The specification states the exception (section Clock gating). No
+       flop sits behind a macro gate, so scan shift and capture are as in
+       release 2.1, and in ``test_mode`` the collar's bypass stands in for
+       the macro as before.
+     - ``check-scan`` flush of release 3.0's netlist; run ``ctu_lp``

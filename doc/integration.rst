@@ -16,7 +16,9 @@ Clock and Power were measured on that layout in run ``integration``; the ECO
 leaves the clock tree, the placement and the grid as they were. The make
 target named with each table makes it again after the layout is rebuilt.
 Release 2.0 adds a second part, the 1.1 GHz grade, for the same slot, and
-section The 1.1 GHz grade says what differs for it.
+section The 1.1 GHz grade says what differs for it. Release 3.0 is the 1.0
+GHz part laid out again with gated macro clocks, and section Release 3.0
+says what differs for it.
 
 Views
 -----
@@ -466,6 +468,79 @@ behind a delta in each of these states, and reads held from before a delta,
 on release 1.1's RTL and on release 2.1's (testbench notes, section Reads
 right behind a delta).
 
+Release 3.0
+-----------
+
+Release 3.0 is a low-power revision of the 1.0 GHz part for the same slot:
+release 2.1's RTL with each macro's clock gated by its enable, laid out
+again on release 1.0's outline, pins and macro places, with spare cells (run
+record ``ctu_lp``; Coastline-CTU specification, section Release 3.0: macro
+clock gating). Its function, registers, cycle figures and errata are those of
+release 2.1. Take its views from its own hand-off folder (``make
+lp-handoff``, ``build/ctu_lp/handoff/``).
+
+Views
+~~~~~
+
+The abstract is the same file as release 1.1's, so the die, every pin and
+its shape, the supply straps and the M7 reservation are unchanged. The other
+views change:
+
+======================  ==========================================================
+view                    change from release 2.1 of the 1.0 GHz part
+======================  ==========================================================
+``ctu.v``               a new netlist, with 20 macro clock gates and 560 spare
+                        cells and ties
+``ctu_slow.lib``,       a new tree, so new port arcs; area 37,047.490 um2
+``ctu_fast.lib``
+``scan_chains.tsv``     the same 32 chain lengths, in a new order
+``spare_cells.tsv``     new, as the grade's: 504 spares in 56 groups with ties
+======================  ==========================================================
+
+Against the flat netlist, every port arc agrees within 2.9 ps at SS and
+3.1 ps at FF, and ``rst_n`` meets its 1,000 ps bound with 790.0 ps to spare
+at SS. Generate scan patterns from this netlist and its ``scan_chains.tsv``.
+The macro clock gates hold no flop, so scan, MBIST and the test groups are
+as before.
+
+Clock
+~~~~~
+
+Each macro's clock passes through its own gate, placed beside the macro's
+clock pin, which opens only in the cycles where the macro is accessed. The
+macros still lead the registers on a branch of their own, now by about 53 ps
+at SS instead of 112 ps, because the paths into the gates' enables need the
+time. Balance your tree to release 3.0's own insertion delay (``make
+lp-clock-latency``), in which the macros are measured at their own clock
+pins, behind the gates:
+
+======  =========  =======  ========  =========  ========
+corner  sinks      count    min (ps)  mean (ps)  max (ps)
+======  =========  =======  ========  =========  ========
+SS      registers  9,865    282.8     295.9      314.7
+SS      macros     20       237.1     243.2      250.0
+FF      registers  9,865    174.7     184.0      198.8
+FF      macros     20       152.2     157.3      162.9
+======  =========  =======  ========  =========  ========
+
+Power
+~~~~~
+
+The workload draws 125.5 mW at 1.0 GHz, against 178.2 mW in release 2.1,
+and the static drop with the feed of section Power is 1.10% on VDD and 0.85%
+on VSS. Of the saving, 52 mW is the clock energy that the kit's macro views
+charge on every edge of an idle macro's clock pin. A compiler SRAM draws much
+less on an idle edge, so with real macros expect a smaller saving and a
+drop nearer release 2.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+``spare_cells.tsv`` lists the spares as for the grade (section The 1.1 GHz
+grade, Spare cells): 504 spares in 56 groups, 44 over the middle band and 6
+along each of the west and east edges, with their places in release 3.0's
+final layout.
+
 Estimates
 ---------
 
@@ -481,7 +556,8 @@ figure that rests on a macro's own timing or power is therefore an estimate:
 * The insertion delay at the macros in section Clock, which rests on the
   macros' typical clock pin capacitance.
 * The power and the IR drop in section Power, since the macros draw
-  153.1 mW of the 178.2 mW.
+  153.1 mW of the 178.2 mW, and release 3.0's saving, which is the macro
+  views' clock energy.
 
 The port arcs of the Liberty views do not pass through a macro, because
 every port is registered.

@@ -287,7 +287,10 @@ module                       job
 ``ctu_mem_collar``           one per macro: BIST mux, registered broadcast, compare, bypass
 ``ctu_sram_256x128``,        the only modules that name a macro
 ``ctu_sram_256x32``
-``ctu_clock_gate``           the only module that names the ICG cell
+``ctu_clock_gate``           the only module that names the x1 ICG cell, for the lane and
+                             bypass gates
+``ctu_macro_clock_gate``     release 3.0: the x8 ICG between ``clk`` and a macro's clock pin,
+                             one in each collar
 ``ctu_reset_sync``           reset synchronizer, both edges
 ============================ =================================================================
 
@@ -406,6 +409,13 @@ Clock gating
 
 Clock gates are the kit's ICG behind ``ctu_clock_gate``, with ``test_mode`` on
 the test enable, so scan shift clocks every flop.
+
+Release 3.0's macro clock gates are the one exception. Their test enable is
+tied low, so a macro's clock follows its enable in every mode, ``test_mode``
+included, where the collar's bypass register stands in for the macro (section
+Release 3.0: macro clock gating). The formal model of the ICG keeps every gate
+open, because the formal flow takes one clock, so the inverse store proof does
+not see the macro gating. The bench's clock-edge check covers it.
 
 Test
 ----
@@ -590,3 +600,118 @@ release 1.1's patches and the grade's own bench steps applied, as release
 on that copy. A parameter with the released netlist as its default would
 serve too, but the bench instantiates the block without parameters, so the
 grade would need a define in its design description to set it.
+
+Release 3.0: macro clock gating
+-------------------------------
+
+Release 3.0 is a low-power revision of the 1.0 GHz part for the same slot.
+It is release 2.1's RTL with a clock gate in each memory collar between
+``clk`` and the macro's clock pin, enabled by the collar's ``macro_ce`` (the
+functional ``ce``, or ``test_ce`` while ``bist_sel`` is set), so a macro's
+clock pin sees an edge only in the cycles where the macro is accessed. Ports,
+pins, pin order, outline, macro places and orientations, modes, scan, MBIST
+groups, the limits of the 1.0 GHz part and every cycle figure stay as in
+release 2.1. The patch is ``lp/rtl.patch``, the run record ``ctu_lp``.
+
+Gate
+~~~~
+
+The macro's clock pin loads 25 fF, which the x1 gate of ``ctu_clock_gate``
+drives with about 220 ps of slew at TT, against the clock-pin slew limit of
+60 ps. ``ctu_macro_clock_gate`` is the kit's ``ICGx8DC_ASAP7_75t_SL`` instead.
+Of the x8 gates, its SLVT flavour has the shortest delay and the smallest
+enable setup (76 ps at SS against 114 ps for RVT, at 40 ps of clock slew),
+which the enable path needs. Each gate is placed in the first free row beside
+its macro's clock pin, 3.4 to 5.0 um away, so the gated net is a few microns
+long. Measured on the signed-off layout (``make lp-gate-timing``):
+
+======  ==============  =========================
+corner  gate delay      slew at the macro's pin
+======  ==============  =========================
+SS      30.2 to 31.5    28.3 to 29.5 ps
+TT      21.9 to 22.9    19.6 to 20.7 ps
+FF      17.0 to 17.9    14.9 to 16.1 ps
+======  ==============  =========================
+
+Clock tree and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro tree ends at the 20 gates' clock pins, and the macro lead is still
+measured at the macro clock pins, so the register tree absorbs the gate's
+delay. The gate's clock pin sees the edge earlier than the macro's by the
+gate's delay, and the gate's enable setup is larger than the macro's 55 ps,
+so the enable is required earlier than the macro's ``ce_in``. With the RVT
+gate and release 1.0's lead of 100 ps, the enables missed ``mbist`` by 101 ps
+at the clock tree, on paths from the ``bist_sel`` register across the die.
+The SLVT gate gains about 58 ps there. The lead is cut to 50 ps, as in the
+1.1 GHz grade, which gives every macro input path 50 ps more and takes it
+from the read paths, which kept 354 ps in release 2.1. Each enable is a macro
+input path and keeps the 50 ps margin in ``func``; ``check-macro-paths``
+times the enable pins too.
+
+====================================  =============  =============
+worst setup slack at SS               release 2.1    release 3.0
+====================================  =============  =============
+``ce_in`` of the macros, ``func``     223.0 ps       --
+``ce_in`` of the macros, ``mbist``    95.8 ps        --
+gate enables, ``func``                --             189.1 ps
+gate enables, ``mbist``               --             151.8 ps
+every macro input, ``func``           109.3 ps       129.2 ps
+every macro input, ``mbist``          84.2 ps        97.4 ps
+every macro output, ``func``          353.8 ps       264.1 ps
+====================================  =============  =============
+
+Release 2.1's figures come from its sign-off run (``ctu_status``), release
+3.0's from its own (``ctu_lp``), both timed again by ``check-macro-paths``.
+Release 2.1's ``ce_in`` paths come from the factor loader's read registers
+and the inverse store's bank selects through 3 to 7 cells in ``func``, and
+from ``bist_sel`` through its fan-out tree in ``mbist``. Hold at the enables
+is easy, since the gate's clock is early, and hold into the macros at FF is
+repaired with the gate in the clock path.
+
+Power
+~~~~~
+
+The kit's Liberty views of both macros charge 1.345 pJ on each edge of the
+clock pin, with no ``when`` condition, so an ungated macro draws 2.69 mW at
+1.0 GHz whether or not it is accessed. Sign-off counts power over the
+workload's busy window, 3,504 to 71,376 ns (67,872 cycles). In that window
+the workload's 273 updates enable each inverse bank in 2,856 cycles (4.21%),
+since an update reads and writes back 136 words of its sub-band's bank. The
+delta banks are enabled in 432 to 1,024 cycles (0.64% to 1.51%) and the
+weights in 546 (0.80%). ``make lp-ce-duty`` counts them again on release
+2.1's RTL, and sign-off's activity of release 2.1's routed netlist gives the
+same counts. With the gates, a macro's clock energy is 2.69 pJ for each of
+its enabled cycles, and everything else is taken from release 2.1:
+
+========================================  ============  ==============
+group                                     release 2.1   release 3.0,
+                                          (mW)          derived (mW)
+========================================  ============  ==============
+macro clock pins                          53.80         1.67
+fixed figure per macro that sign-off      96.50         96.50
+adds (5 mW a 256x128, 1.5 mW the 256x32)
+other macro pins, macro leakage           2.81          2.81
+macros in all                             153.11        100.98
+sequential                                10.32         10.32
+combinational                             10.30         10.30
+clock, with the 20 gates in 3.0           4.47          4.52
+total                                     178.21        126.12
+========================================  ============  ==============
+
+The saving is 52.1 mW, and the 20 gates draw 0.05 mW. Sign-off's power
+goal of release 3.0 is the derived 126.1 mW plus 3%, 129.9 mW. The saving
+rests on the kit's macro views, which charge their clock energy on an idle
+edge as on an access. A compiler SRAM draws much less on an edge where it is
+not enabled, so on real macros the saving would be smaller. What holds for
+any macro is the switching of the gated clock nets and of the tree that fed
+the macro pins, a few tenths of a milliwatt.
+
+Layout
+~~~~~~
+
+Release 3.0 is laid out from its RTL with release 1.0's stages and core,
+pins and macro places, at 1.0 GHz, with spare groups as in the grade
+(``SPARE_GROUPS`` 11x4 6, 504 spares), and signed off by
+``signoff/ctu_lp.toml``, whose ``[frozen]`` table keeps ports, pins, pin order
+and outline against release 1.0's final DEF.
