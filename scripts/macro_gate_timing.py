@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Delay of each macro clock gate and slew at its macro's clock pin, at each of sign-off's corners"""
+"""Delay of each macro clock gate, slew at its macro's clock pin and hold into both, at each of sign-off's corners"""
 
 import argparse
 import os
@@ -30,6 +30,7 @@ def time_corner(args, corner):
     if result.returncode != 0 or not os.path.exists(out):
         raise RuntimeError(f"the timer failed at {corner} (exit code {result.returncode}); see {log}")
     rows = []
+    holds = []
     ended = False
     count = None
     with open(out) as handle:
@@ -40,13 +41,16 @@ def time_corner(args, corner):
             elif fields[0] == "gate" and len(fields) == 6:
                 gate, pin, clock, macro, slew = fields[1], fields[2], *map(float, fields[3:])
                 rows.append((gate, pin, clock, macro, slew))
+            elif fields[0] == "hold" and len(fields) == 4:
+                holds.append((fields[1], float(fields[2]), fields[3]))
             elif fields == ["end"]:
                 ended = True
             else:
                 raise ValueError(f"{out} line {number}: not understood: {line.strip()!r}")
-    if not ended or count is None or count != len(rows) or count == 0:
-        raise ValueError(f"{out}: {count} gates announced, {len(rows)} timed, end line {'found' if ended else 'missing'}")
-    return rows
+    if not ended or count is None or count != len(rows) or count == 0 or len(holds) != 2:
+        raise ValueError(f"{out}: {count} gates announced, {len(rows)} timed, {len(holds)} hold lines, "
+                         f"end line {'found' if ended else 'missing'}")
+    return rows, holds
 
 
 def main():
@@ -65,7 +69,7 @@ def main():
     with open(table, "w") as handle:
         handle.write("corner\tgate\tmacro_clock_pin\tgate_clock_ps\tmacro_clock_ps\tdelay_ps\tslew_ps\n")
         for corner in args.corners:
-            rows = time_corner(args, corner)
+            rows, holds = time_corner(args, corner)
             delays = [macro - clock for _, _, clock, macro, _ in rows]
             slews = [slew for *_, slew in rows]
             for (gate, pin, clock, macro, slew), delay in zip(rows, delays):
@@ -73,6 +77,8 @@ def main():
             print(f"macro-gate-timing: {corner}: {len(rows)} gates, delay {min(delays):.1f} to {max(delays):.1f} ps "
                   f"(mean {statistics.mean(delays):.1f}), slew at the macro clock pin {min(slews):.1f} to "
                   f"{max(slews):.1f} ps", flush=True)
+            for label, slack, pin in holds:
+                print(f"macro-gate-timing: {corner}: worst hold into the {label} {slack:.1f} ps, at {pin}", flush=True)
     print(f"macro-gate-timing: table in {table}")
 
 

@@ -31,5 +31,13 @@ foreach gate $gates {
         [ps [get_property $clock_pin arrival_max_rise]] [ps [get_property $loads arrival_max_rise]] \
         [ps [get_property $loads slew_max_rise]]] \t]
 }
+
+# Worst hold slack into the macros' pins and into the gates' enables
+set macros [get_cells -filter "ref_name =~ fakeram*" *]
+set enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+foreach {label ends} [list macros [get_pins -of_objects $macros -filter "direction == input"] enables $enables] {
+    set path [lindex [sta::find_timing_paths -path_delay min -to $ends -group_path_count 1 -endpoint_path_count 1] 0]
+    puts $out [join [list hold $label [format %.1f [expr {[$path slack] * 1e12}]] [get_full_name [$path pin]]] \t]
+}
 puts $out "end"
 close $out
