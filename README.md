@@ -15,7 +15,10 @@ release 1.0's outline, pins and macro places, with 504 spare cells.
 Release 2.1 fixes three faults of the `STATUS` register in both parts without
 a new layout: in the 1.0 GHz part by a functional ECO on release 1.1's
 layout, and in the grade by rewiring 11 of its spare gates in the metal
-layers alone.
+layers alone. Release 3.0 is a low-power revision of the 1.0 GHz part for
+the same slot: release 2.1's RTL with each macro's clock gated by its
+enable, laid out again on release 1.0's outline, pins and macro places, with
+spare cells.
 
 ![floorplan](doc/ctu_floorplan.png)
 
@@ -34,7 +37,9 @@ that of the 1.1 GHz grade, with the same macros and pins, in
 `make grade-picture`. Release 2.1's layouts are in
 [doc/ctu_status_final.png](doc/ctu_status_final.png) (1.0 GHz) and
 [doc/ctu_1g1_status_final.png](doc/ctu_1g1_status_final.png) (the grade),
-drawn by `make status-picture` and `make grade-status-picture`.
+drawn by `make status-picture` and `make grade-status-picture`, and release
+3.0's in [doc/ctu_lp_final.png](doc/ctu_lp_final.png), drawn by
+`make lp-picture`.
 
 Targets and results
 -------------------
@@ -95,8 +100,53 @@ release run `release_2_1`:
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.8% branches; 29 of 30, 20 of 20 | the same | sign-off |
 | hand-off views | agree with the layout | LEF equal to 1.1's; arcs within 2.9 / 3.1 ps | LEF equal to 2.0's; arcs within 2.4 / 2.5 ps | `status-check-views`; `grade-status-check-views` |
 
+Release 3.0 against release 2.1 of the 1.0 GHz part. Release 3.0's figures
+come from the sign-off of its layout, built with the flow of commit
+`a2f3c8a` and recorded as the rows `ctu_lp` in `runs/signoff.csv` at commit
+`d107735` (run `ctu_lp`), and repeated by the release run `release_3_0`;
+release 2.1's from run `ctu_status`. The power was derived from release
+2.1's figures and each macro's enable cycles before the layout
+(Coastline-CTU specification, section Release 3.0: macro clock gating), and
+the goal is that figure plus 3%.
+
+| target | limit | 2.1, 1.0 GHz | 3.0 | run |
+|---|---|---|---|---|
+| power, workload at TT | 3.0: derived 126.1 mW + 3% = 129.9 mW | 178.2 mW | 125.5 mW | sign-off `power`, `goals` |
+| of it: macros | -- | 153.1 mW (96.5 fixed, 53.8 clock pins, 2.8 other) | 101.0 mW (96.5 fixed, 1.7 clock pins, 2.8 other) | sign-off `power`; `make lp-ce-duty` |
+| of it: sequential, combinational, clock, leakage | -- | 10.3, 10.3, 4.5, 2.7 mW | 10.3, 10.0, 4.2, 2.7 mW | sign-off `power` |
+| clock, every mode, SS to FF | 1.0 GHz, 5% OCV | setup +36.1 ps, hold +14.9 ps | setup +42.5 ps, hold +14.2 ps | sign-off |
+| clock pin slew at TT | 60 ps | 35.2 ps at most | 34.6 ps at most; 19.6 to 20.7 ps at the macros, from the gates | sign-off `clocks`; `make lp-gate-timing` |
+| macro input setup in `func` at SS | 50 ps | 109.3 ps; `ce_in` 223.0 ps | 129.2 ps; gate enables 189.1 ps (151.8 ps in `mbist`) | `check-macro-paths` |
+| macro clock lead at SS, FF | -- | about 112, 64 ps | 52.7, 26.7 ps | `make lp-clock-latency` |
+| static IR drop | 3% per rail | 2.53% VDD, 1.88% VSS | 1.10% VDD, 0.85% VSS | sign-off `ir` |
+| outline, pins, pin order | release 1.0's slot | unchanged | frozen against release 1.0's DEF; macros at 1.0's places; LEF equal to 1.1's | sign-off `frozen`; `lp-check-views` |
+| update, latency, sweep, MBIST | 260, 340, 35,700, 10,000 cycles | 248, 296, 22,602, 5,132 | the same; each macro's clock edges equal its enabled cycles in every run | bench |
+| spare cells | about 1% | none | 504 in 56 groups, in the hand-off | `check-spares` |
+| SLVT share | at most 25% | 13.98% | 9.38% | `check-vt` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 99.8% branches; 29 of 30, 20 of 20 | the same; 9 of 9 hand mutants of the gate | sign-off; `make lp-gate-mutants` |
+
+The saving rests on the kit's macro views, which charge 1.345 pJ on every
+edge of a macro's clock pin whether or not the macro is enabled. A compiler
+SRAM draws much less on an idle edge, so with real macros the saving would
+be smaller; the part that holds for any macro is the switching of the gated
+clock nets and of the tree that fed the macro pins, a few tenths of a
+milliwatt.
+
 Status
 ------
+
+**Release 3.0** gates each macro's clock by its enable in the 1.0 GHz part
+and lays it out again in release 1.0's slot (review findings R29 to R34, run
+record `ctu_lp`). The change is `lp/rtl.patch` on release 2.1's patches: a
+macro clock gate, `ctu_macro_clock_gate` on the kit's ICGx8DC in its SLVT
+flavour with its test enable tied low, in each collar beside the macro's
+clock pin. The bench checks each macro's clock edges against its enabled
+cycles in every run (`lp/tb.patch`), and fails every run on release 2.1's
+ungated RTL. The first layout, with the gate's RVT flavour and the 100 ps
+macro lead, missed `mbist` by 101 ps at the gates' enables; the SLVT gate
+and a 50 ps lead, as in the grade, closed it with 151.8 ps to spare.
+`signoff run signoff/ctu_lp.toml` gives **SIGNOFF PASS** with the power goal
+(125.5 mW against 129.9 mW), and every own check passes. RELEASE_3_0_RUN
 
 **Release 2.1** fixes three faults of `STATUS` in both parts (review
 findings R26 to R28, run record `status_fix`): after a `CONTROL` start write
@@ -189,6 +239,9 @@ Open, and listed in `signoff/pending`:
 - The incremental global route of release 2.1's 1.0 GHz ECO ends with one
   such edge, which release 1.1's edit did not leave; it has free tracks and
   detailed routing is clean (run `ctu_status`).
+- Release 3.0's global route ends with no overflow after repair, but the
+  incremental global route of its repair on extracted wires ends with 2 such
+  edges, with free tracks; detailed routing is clean (run `ctu_lp`).
 
 Known limits of what was checked:
 
@@ -260,6 +313,18 @@ Known limits of what was checked:
   Only the grade's metal-only ECO holds every other wire, as `check-wires`
   shows.
 
+- Release 3.0's saving is the kit's macro views' clock energy on idle edges
+  (52 mW); on compiler SRAMs it would be smaller. The formal model of the
+  clock gate keeps every gate open, so the inverse store proof does not see
+  the macro gating, which the bench's clock-edge check covers instead. Of
+  nine hand mutants of the gate, one (enable `func_ce | test_ce`) is caught
+  only from the random start of `reset_random`, because after a reset
+  `func_ce` is low whenever `bist_sel` is high (run `ctu_lp`); that is
+  reasoned, not proved.
+- The macro gates' test enable is tied low, an exception to the
+  specification's rule for clock gates (section Clock gating); no flop sits
+  behind them, so scan is unchanged.
+
 Using it
 --------
 
@@ -267,7 +332,7 @@ Using it
 |---|---|
 | `make ci` | the landing checks; this is the test command, and `.ci/run` calls it |
 | `make place` | synthesis to a placed, scan-stitched layout under `build/ctu/` |
-| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1, the 1.1 GHz grade and release 2.1's two ECOs, each with its sign-off and own checks |
+| `make signoff` | release 1.0's flow to GDS, its sign-off and own checks, then the ECO of 1.1, the 1.1 GHz grade, release 2.1's two ECOs and release 3.0, each with its sign-off and own checks |
 | `make eco-sources` | the patched copy of the RTL, bench and generator in `build/ctu_eco/src/` |
 | `make eco-gds` | the ECO of 1.1 on the routed layout of 1.0: synthesis of the patched RTL, the scan view, the ECO stage, final database and GDS under `build/ctu_eco/` |
 | `make eco-bench-frozen` | the 1.1 bench on the 1.0 RTL, which must fail |
@@ -285,6 +350,10 @@ Using it
 | `make status-gds`, `make status-signoff` | release 2.1 of the 1.0 GHz part, the functional ECO on release 1.1's layout under `build/ctu_status/`; its sign-off, own checks and hand-off with view check |
 | `make grade-status-gds`, `make grade-status-signoff` | release 2.1 of the grade, the spare-gate ECO on release 2.0's layout under `build/ctu_1g1_status/`; its sign-off and own checks, `check-wires` among them |
 | `make grade-status-handoff`, `make grade-status-check-views` | the grade's 2.1 hand-off folder, whose `spare_cells.tsv` names each used spare's function, and its view check |
+| `make errata-bench`, `make errata-bench-fixed`, `make errata-mutant` | the errata's steps on `engine_busy` behind a delta on release 1.1's and 2.1's RTL, and the mutant that they must kill |
+| `make lp-sources`, `make lp-gds`, `make lp-signoff` | release 3.0's patched copy in `build/ctu_lp/src/`; its layout under `build/ctu_lp/`; its sign-off and own checks, with hand-off and view check |
+| `make lp-bench-ungated`, `make lp-gate-mutants`, `make lp-ce-duty` | release 3.0's bench on release 2.1's ungated RTL, which must fail; the hand mutants of the gate; each macro's enable cycles and the derived power |
+| `make lp-handoff`, `make lp-check-views`, `make lp-gate-timing`, `make lp-clock-latency` | release 3.0's hand-off folder and view check; the gates' delay, slew and hold at each corner; the insertion delay |
 | `make formal` | the formal check of the inverse store path |
 | `make equivalence-points` | the proof of the two registers that sign-off's RTL check leaves to random cycles |
 
@@ -293,11 +362,13 @@ mutants) of release 1.0 and of the grade, the lock, design and bench checks
 of the 1.1 configuration, the 1.1 bench on the 1.0 RTL and the grade's reset
 steps on the 1.1 RTL, release 2.1's bench on its fixed RTL at 1.0 GHz and at
 909 ps (with coverage and mutants) and on release 1.1's RTL, where it must
-fail, the flow through detailed placement with its stage
+fail, the errata steps on releases 1.1 and 2.1 with their mutant, release
+3.0's bench with its clock-edge check and that check's failure on release
+2.1's ungated RTL, the flow through detailed placement with its stage
 checks, the equivalence check of the placed netlist against the RTL,
 sign-off's early checks on the placed layout, the register proof on the
 placed netlist, the grade's placement with its early checks and spare check,
-the floorplan check, each own check on its bad input, and the formal proofs.
+release 3.0's placement, the floorplan check, each own check on its bad input, and the formal proofs.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the four team tools that `tools/README.rst` names with their versions and
@@ -319,6 +390,8 @@ Documents
 - `status/`: release 2.1's patches of the RTL and the bench, the design
   descriptions of the fixed RTL at both clocks and of release 1.1's RTL
   under the 2.1 bench, and the make files of both ECOs.
+- `lp/README.rst`: release 3.0's sources, variables and targets, and the
+  errata steps.
 - `tb/README.rst`, `formal/README.rst`: the testbench and the formal check.
 - `runs/index.rst`: the table of runs and their records, among them
   `ctu_signoff` (sign-off), `ctu_paths` (worst paths), `mbist_bits`
@@ -326,5 +399,6 @@ Documents
   `handoff_views` (the view check), `integration` (clock latency and IR
   drop for the SoC), `eco_reset` (the ECO of 1.1), `ctu_1g1` and
   `ctu_1g1_paths` (the 1.1 GHz grade and its worst paths), `status_fix`,
-  `ctu_status` and `ctu_1g1_status` (release 2.1's fix and its two ECOs)
-  and `release_1_0`, `release_1_1`, `release_2_0`, `release_2_1`.
+  `ctu_status` and `ctu_1g1_status` (release 2.1's fix and its two ECOs),
+  `ctu_lp` (release 3.0) and `release_1_0`, `release_1_1`, `release_2_0`,
+  `release_2_1`, `release_3_0`.
