@@ -43,6 +43,9 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_1g1_status``          ECO, sign-off    42.9 ps     0           12.4 ps    0         0           38,129
 ``release_2_1`` (1.0 GHz)   release, PASS    36.1 ps     0           14.9 ps    1         0           37,933
 ``release_2_1`` (grade)     release, PASS    42.9 ps     0           12.4 ps    0         0           38,129
+``ctu_lp`` (RVT gate)       global route     -68.0 ps    -12.9 ns    15.0 ps    2         --          --
+``ctu_lp``                  sign-off, PASS   42.5 ps     0           14.2 ps    2         0           37,867
+``release_3_0``             release, PASS    42.5 ps     0           14.2 ps    2         0           37,867
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -62,7 +65,12 @@ signed off again with their recorded DEFs. ``ctu_status`` and
 release 2.0's spares in the metal layers. Their overflow is that of the
 ECO's incremental global route, over the nets that it routed.
 ``release_2_1`` is the release run of both, beside which releases 1.0, 1.1
-and 2.0 were rebuilt to their recorded DEFs and signed off again.
+and 2.0 were rebuilt to their recorded DEFs and signed off again. The
+``ctu_lp`` rows are release 3.0, the 1.0 GHz part with gated macro clocks
+laid out again: a first layout with the gates' RVT flavour and a 100 ps
+macro lead, judged at global route, and the signed-off layout, whose
+overflow is that of the incremental global route of its repair stage and
+whose area is that of global routing. ``release_3_0`` is its release run.
 
 Records of checks that stand beside the runs:
 

@@ -146,7 +146,8 @@ ungated RTL. The first layout, with the gate's RVT flavour and the 100 ps
 macro lead, missed `mbist` by 101 ps at the gates' enables; the SLVT gate
 and a 50 ps lead, as in the grade, closed it with 151.8 ps to spare.
 `signoff run signoff/ctu_lp.toml` gives **SIGNOFF PASS** with the power goal
-(125.5 mW against 129.9 mW), and every own check passes. RELEASE_3_0_RUN
+(125.5 mW against 129.9 mW), and every own check passes. `signoff run
+signoff/ctu_lp.toml --release` gives SIGNOFF PASS (run `release_3_0`).
 
 **Release 2.1** fixes three faults of `STATUS` in both parts (review
 findings R26 to R28, run record `status_fix`): after a `CONTROL` start write
