@@ -1,15 +1,16 @@
-// Macro clock gate on a kit cell name that has no model
+// Clock gate on a kit cell name that has no model
 
-module ctu_macro_clock_gate (
+module ctu_clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic gclk
 );
 
   ICGx9DC_ASAP7_75t_SL u_icg (
     .GCLK (gclk),
     .ENA  (enable),
-    .SE   (1'b0),
+    .SE   (test_enable),
     .CLK  (clk)
   );
 
