@@ -10,7 +10,9 @@ and its layout runs release 1.0's stages with the variables of ``lp/lp.mk``
 into ``build/ctu_lp``, at 8 threads. The layout signed off here was built
 with the flow of commit ``a2f3c8a`` (the later flow commits change no stage
 of this layout), and its sign-off was recorded as the rows ``ctu_lp`` of
-``runs/signoff.csv`` at commit ``d107735``.
+``runs/signoff.csv`` at commit ``d107735``. Its final DEF has the SHA-256
+``d3b7c9c4...``, which a fresh clone's ``make signoff`` rebuilt (run
+``release_3_0``).
 
 Bench
 -----

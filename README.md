@@ -147,7 +147,12 @@ macro lead, missed `mbist` by 101 ps at the gates' enables; the SLVT gate
 and a 50 ps lead, as in the grade, closed it with 151.8 ps to spare.
 `signoff run signoff/ctu_lp.toml` gives **SIGNOFF PASS** with the power goal
 (125.5 mW against 129.9 mW), and every own check passes. `signoff run
-signoff/ctu_lp.toml --release` gives SIGNOFF PASS (run `release_3_0`).
+signoff/ctu_lp.toml --release` gives SIGNOFF PASS. From a fresh clone of
+commit `3ce08bd`, `make signoff` rebuilt the final DEFs of releases 1.0,
+1.1, 2.0 and both 2.1 layouts, built release 3.0 to the DEF of its record
+(`d3b7c9c4...`) and gave **SIGNOFF PASS** on all six configurations with
+every own check, hand-off folder and view check, in 7,867 s (run
+`release_3_0`).
 
 **Release 2.1** fixes three faults of `STATUS` in both parts (review
 findings R26 to R28, run record `status_fix`): after a `CONTROL` start write
