@@ -20,4 +20,4 @@ paths:
 	@python3 scripts/path_table.py --endpoints $(PATHS)/endpoints.tsv \
 	    --all-endpoints $(PATHS)/all_endpoints.tsv --slvt-trial $(PATHS)/slvt_trial.tsv \
 	    --signoff-timing $(SIGNOFF_OUT)/timing --layout $(FINAL)/ctu.def \
-	    --signoff-layout $(SIGNOFF_OUT)/layout/final.def --count $(PATH_COUNT) --out $(PATHS)/paths.rst
+	    --signoff-report $(SIGNOFF_OUT)/report.json --count $(PATH_COUNT) --out $(PATHS)/paths.rst

@@ -90,6 +90,8 @@ record                   what it holds
 ``eco_reset``            the reset ECO of release 1.1: the failing bench run on the 1.0
                          RTL, the change, the cells and nets, timing and frozen check
 ``ctu_1g1_paths``        the worst paths of the 1.1 GHz grade, and what limits its margin
+``ctu_lp_paths``         the worst paths of release 3.0 in each mode, and the path to work
+                         on next
 ``status_fix``           release 2.1's STATUS faults, the bench steps that fail on the
                          1.1 RTL, the RTL change and its mutants
 =======================  ==============================================================

@@ -4,10 +4,12 @@
 import argparse
 import csv
 import hashlib
+import json
 import os
 import re
 import statistics
 from collections import defaultdict
+from pathlib import Path
 
 # Units by the first name under the top; the stores split into their collars
 # and the bank select logic around them
@@ -170,7 +172,8 @@ def main():
     parser.add_argument("--slvt-trial", required=True, help="worst endpoints after the SLVT swap")
     parser.add_argument("--signoff-timing", required=True, help="sign-off's timing folder, MODE/CORNER below it")
     parser.add_argument("--layout", required=True, help="DEF of the timed layout")
-    parser.add_argument("--signoff-layout", required=True, help="DEF that sign-off timed")
+    parser.add_argument("--signoff-report", required=True,
+                        help="sign-off's report.json, which records the digest of each input it read")
     parser.add_argument("--count", type=int, default=100)
     parser.add_argument("--margin", type=float, default=20.0, help="ps asked of a faster grade")
     parser.add_argument("--out", required=True)
@@ -190,7 +193,11 @@ def main():
 
     own_worst = float(detail[0]["slack_ps"])
     signoff_func = signoff_worst[("func", "setup")] * 1000
-    same_layout = digest(args.layout) == digest(args.signoff_layout)
+    # Sign-off's own export of the layout may differ from its input (release
+    # 3.0's drops two power nets of the regular nets), so compare the layout
+    # with the digest that sign-off recorded of the DEF it read
+    recorded = json.loads(Path(args.signoff_report).read_text())["inputs"]
+    same_layout = recorded.get(os.path.normpath(args.layout)) == digest(args.layout)
     target = own_worst + args.margin
 
     by_unit = defaultdict(list)
