@@ -526,9 +526,21 @@ FF      macros     20       152.2     157.3      162.9
 Power
 ~~~~~
 
-The workload draws 125.5 mW at 1.0 GHz, against 178.2 mW in release 2.1,
-and the static drop with the feed of section Power is 1.10% on VDD and 0.85%
-on VSS. Of the saving, 52 mW is the clock energy that the kit's macro views
+The workload draws 125.5 mW at 1.0 GHz, against 178.2 mW in release 2.1.
+With the feed of section Power the drop reads:
+
+================================  ============  ==========  ==========
+feed of each M9 pin               strap pitch   VDD drop    VSS drop
+================================  ============  ==========  ==========
+five points (sign-off)            46 um         1.10%       0.85%
+three points                      92 um         1.47%       1.20%
+================================  ============  ==========  ==========
+
+``make ir-wide FEED_CONFIG=signoff/ctu_lp.toml FEED_RUN=lp_wide
+DOC_BUILD=build/integration-lp`` gives the second row, on the signed-off
+layout of run ``ctu_lp`` (final DEF ``d3b7c9c4...``). Release 3.0 therefore
+holds the 3% at either pitch, with more to spare than releases 1.0 and 1.1.
+Of the saving, 52 mW is the clock energy that the kit's macro views
 charge on every edge of an idle macro's clock pin. A compiler SRAM draws much
 less on an idle edge, so with real macros expect a smaller saving and a
 drop nearer release 2.1's.
