@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import time
 
@@ -62,18 +63,21 @@ def run_timer(checker, args, environment, label):
     log = os.path.join(args.build, f"{label}.log")
     if os.path.exists(out):
         os.remove(out)
-    command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", TIMER]
+    if args.timer:
+        command = shlex.split(args.timer) + [TIMER]
+    else:
+        command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", TIMER]
     environment = dict(os.environ, PROJECT_ROOT=ROOT, MACRO_OUT=os.path.abspath(out),
                        MACRO_SDC=os.path.abspath(args.sdc), MACRO_MASTERS=args.masters, MACRO_GATES=args.gates or "",
                        **environment)
-    checker.progress(f"timing the macro paths in OpenROAD ({label}); log {log}")
+    checker.progress(f"timing the macro paths in {command[0]} ({label}); log {log}")
     start = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
                                 timeout=args.timeout)
     checker.progress(f"timer ended after {time.time() - start:.0f} s with exit code {result.returncode}")
     if result.returncode != 0:
-        raise RuntimeError(f"OpenROAD failed with exit code {result.returncode}; see {log}")
+        raise RuntimeError(f"{command[0]} failed with exit code {result.returncode}; see {log}")
     need(out)
     paths = []
     macros = None
@@ -177,6 +181,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", help="sign-off's output folder of the final layout")
     parser.add_argument("--placed", help="placed DEF, timed with wires estimated from placement and ideal clocks")
+    parser.add_argument("--tree", help="database after the clock tree stage, timed with wires estimated from "
+                        "placement and the built clock tree")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
@@ -186,25 +192,31 @@ def main():
     parser.add_argument("--margin", type=float, default=50.0, help="ps")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timer", help="command that runs the timing script, if not OpenROAD; the layout "
+                        "stages' databases need the place-and-route tool that wrote them")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     checker = Checker("check-macro-paths")
-    if bool(args.signoff) == bool(args.placed):
-        parser.error("give exactly one of --signoff and --placed")
+    if [bool(args.signoff), bool(args.placed), bool(args.tree)].count(True) != 1:
+        parser.error("give exactly one of --signoff, --placed and --tree")
     if bool(args.gates) != (args.gate_count is not None) or (args.gates and args.gate_count < 1):
         parser.error("give --gates with a --gate-count of at least 1")
     need(args.sdc)
     os.makedirs(args.build, exist_ok=True)
 
-    if args.placed:
-        need(args.placed)
+    if args.placed or args.tree:
+        source, label = ("placed", "placement estimate, ideal clocks") if args.placed else \
+            ("tree", "placement estimate, built clock tree")
+        need(args.placed or args.tree)
+        if args.corner != "SS":
+            raise ValueError(f"--{source} times the slow corner alone, not {args.corner}")
         paths, macros, (gates, no_enable) = run_timer(
-            checker, args, {"MACRO_SOURCE": "placed", "MACRO_DEF": os.path.abspath(args.placed),
-                            "PLATFORM_DIR": os.environ.get("PLATFORM_DIR", "")}, "placed")
-        worst = judge(checker, paths, macros, args.margin, "placement estimate, ideal clocks")
+            checker, args, {"MACRO_SOURCE": source, "MACRO_DEF": os.path.abspath(args.placed or ""),
+                            "MACRO_ODB": os.path.abspath(args.tree or ""),
+                            "PLATFORM_DIR": os.environ.get("PLATFORM_DIR", "")}, source)
+        worst = judge(checker, paths, macros, args.margin, label)
         if args.gates:
-            worst["into gates"] = judge_gates(checker, paths, gates, no_enable, args,
-                                              "placement estimate, ideal clocks")
+            worst["into gates"] = judge_gates(checker, paths, gates, no_enable, args, label)
     else:
         folder = os.path.join(args.signoff, "timing", args.mode, args.corner)
         facts = os.path.join(folder, "sta.tsv")

@@ -2,10 +2,22 @@
 
 set root $::env(PROJECT_ROOT)
 
-# Read the design as placed, or as sign-off timed it
+# Read the design as placed, with its clock tree, or as sign-off timed it
 if {$::env(MACRO_SOURCE) eq "placed"} {
     source [file join $root flow setup.tcl]
     read_def $::env(MACRO_DEF)
+} elseif {$::env(MACRO_SOURCE) eq "tree"} {
+    read_db $::env(MACRO_ODB)
+    set platform $::env(PLATFORM_DIR)
+    foreach vt {R L SL} {
+        foreach group {AO_ INVBUF_ OA_ SEQ_ SIMPLE_} {
+            foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}${vt}VT_SS_nldm_*.lib*] {
+                read_liberty $lib
+            }
+        }
+    }
+    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 } else {
     foreach lib $::env(MACRO_LIBS) {
         read_liberty $lib
@@ -18,17 +30,25 @@ if {$::env(MACRO_SOURCE) eq "placed"} {
 cd $root
 read_sdc $::env(MACRO_SDC)
 
-# Wires estimated from placement with ideal clocks, or extracted with the tree
+# Wires estimated from placement with ideal or built clocks, or extracted with the tree
 if {$::env(MACRO_SOURCE) eq "placed"} {
     source [file join $root flow rc.tcl]
     estimate_parasitics -placement
+} elseif {$::env(MACRO_SOURCE) eq "tree"} {
+    source [file join $root flow rc.tcl]
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
 } else {
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(MACRO_SPEF)] 1]
     read_spef $::env(MACRO_SPEF)
     sta::set_path_divider /
     set_propagated_clock [all_clocks]
 }
-sta::set_analysis_type_cmd on_chip_variation
+if {[info commands sta::set_analysis_type_cmd] ne ""} {
+    sta::set_analysis_type_cmd on_chip_variation
+} else {
+    set_operating_conditions -analysis_type on_chip_variation
+}
 
 # Write the worst path to every endpoint from a macro, and into every macro pin
 set macros [get_cells -filter "ref_name =~ $::env(MACRO_MASTERS)" *]
