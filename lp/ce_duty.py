@@ -79,7 +79,7 @@ def clock_energy(libraries, kind):
     raise ValueError(f"no Liberty of {kind} among {', '.join(libraries)}")
 
 
-def gate_power(args, rows, window_ns, folder):
+def gate_power(args, rows, period_ns, folder):
     """Power in W of the 20 macro clock gates in the window, from the timer on the gate's Liberty."""
     cell = args.gate_cell or re.search(r"\b(ICG\w+)\s+u_icg\b", Path(args.gate_rtl).read_text())[1]
     library = Path(args.gate_libraries) / f"asap7sc7p5t_SEQ_{VT_LIBRARIES[cell.rsplit('_', 1)[1]]}_TT_nldm_220123.lib"
@@ -91,14 +91,17 @@ def gate_power(args, rows, window_ns, folder):
         + "".join(f"  input en{index};\n  output gclk{index};\n" for index in range(len(rows)))
         + f"{cells}\nendmodule\n")
     script = [f"read_liberty {library}", "read_verilog gates.v", "link_design gates",
-              "set_cmd_units -time ns -capacitance pF", "create_clock -name clk -period 1.0 [get_ports clk]",
+              "set_cmd_units -time ns -capacitance pF", f"create_clock -name clk -period {period_ns:g} [get_ports clk]",
               f"set_input_transition {args.clock_slew_ns} [get_ports clk]",
               f"set_load {args.gate_load_pf} [get_ports gclk*]",
-              "set_power_activity -input_ports clk -density 2.0 -duty 0.5"]
-    for index, (_, _, enabled, changes, *_) in enumerate(rows):
-        duty = enabled / window_ns
+              f"set_power_activity -input_ports clk -density {2 / period_ns:.6g} -duty 0.5"]
+    # densities are transitions a nanosecond; the gated clock makes two in each enabled cycle
+    for index, (_, _, enabled, changes, _, cycles, *_) in enumerate(rows):
+        duty = enabled / cycles
+        window_ns = cycles * period_ns
         script += [f"set_power_activity -input_ports en{index} -density {changes / window_ns:.6g} -duty {duty:.6g}",
-                   f"set_power_activity -pins u_gate{index}/GCLK -density {2 * duty:.6g} -duty {duty / 2:.6g}"]
+                   f"set_power_activity -pins u_gate{index}/GCLK -density {2 * enabled / window_ns:.6g} "
+                   f"-duty {duty / 2:.6g}"]
     script += ["report_power -digits 9", "exit"]
     (folder / "gates.tcl").write_text("\n".join(script) + "\n")
     done = subprocess.run([args.timer, "-no_splash", "gates.tcl"], cwd=folder, capture_output=True, text=True)
@@ -138,11 +141,19 @@ def main():
     starts = {(row[6], row[7]) for row in rows}
     if len(window_cycles) != 1 or len(starts) != 1:
         raise ValueError("the macros disagree on the busy window")
-    window_ns = window_cycles.pop() * design["clocks"][0]["period_ns"]
+    cycles = window_cycles.pop()
     start, end = starts.pop()
-    if end - start != window_ns or report["figures"].get("workload_ns") != window_ns:
-        raise ValueError(f"the window of {start} to {end} ns is not sign-off's {report['figures'].get('workload_ns')} ns")
-    progress(f"busy window {start} to {end} ns, {window_ns:g} cycles")
+    window_ns = end - start
+    # The bench's clock is its half period at the timescale's 1 ps, so its
+    # cycle may differ from the design's by a picosecond (0.91 ns for 0.909)
+    period_ns = window_ns / cycles
+    if abs(period_ns - design["clocks"][0]["period_ns"]) > 0.0011:
+        raise ValueError(f"the window of {start} to {end} ns holds {cycles} cycles of {period_ns:.6g} ns, "
+                         f"not the design's {design['clocks'][0]['period_ns']} ns")
+    signoff_ns = report["figures"].get("workload_ns")
+    if signoff_ns is None or abs(signoff_ns - window_ns) > 1e-3:
+        raise ValueError(f"the window of {start} to {end} ns is not sign-off's {signoff_ns} ns")
+    progress(f"busy window {start} to {end} ns, {cycles} cycles of {period_ns:.6g} ns")
 
     table = ["instance\tmacro\tce_cycles\twindow_cycles\tduty_percent\tclock_mw_before\tclock_mw_after"]
     before = after = 0.0
@@ -156,7 +167,7 @@ def main():
     (folder / "duty.tsv").write_text("\n".join(table) + "\n")
     print("\n".join(table))
 
-    gates, cell, library = gate_power(args, rows, window_ns, folder)
+    gates, cell, library = gate_power(args, rows, period_ns, folder)
     gates_mw = gates * 1e3
     total = figures["power_mw"] - before + after + gates_mw
     summary = [
