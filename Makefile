@@ -191,12 +191,18 @@ SELECT_REGISTERS := u_mbist*sel*
 SETUP_MARGIN := 10
 HOLD_MARGIN := 15
 SLEW_MARGIN := 10
+# Setup uncertainty in ps on the macro clock pins in func, for the setup
+# repair of the tree and global route stages only. Left empty, as in releases
+# 1.0 to 3.0, the stages and their commands are unchanged.
+MACRO_REPAIR_UNCERTAINTY :=
+MACRO_REPAIR_INPUTS = $(if $(MACRO_REPAIR_UNCERTAINTY), flow/macro_margin.tcl)
 REPAIR_ENV = DONT_USE_CELLS='$(DONT_USE_CELLS)' MODE_SDCS='$(MODE_SDCS)' \
-    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN)
+    SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN)$(if $(MACRO_REPAIR_UNCERTAINTY), \
+    MACRO_REPAIR_UNCERTAINTY=$(MACRO_REPAIR_UNCERTAINTY))
 
 cts: place
 	@$(STAGE) $(BUILD)/cts/cts \
-	    --inputs $(BUILD)/place/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/fanout.tcl flow/cts.tcl $(PNR_HOOKS)$(if $(MACRO_CLOCK_GATES), flow/macro_gates.tcl) \
+	    --inputs $(BUILD)/place/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/fanout.tcl flow/cts.tcl $(PNR_HOOKS)$(if $(MACRO_CLOCK_GATES), flow/macro_gates.tcl)$(MACRO_REPAIR_INPUTS) \
 	    --outputs $(BUILD)/cts/ctu.odb $(BUILD)/cts/ctu.def \
 	    -- "env INPUT_DB=$(BUILD)/place/ctu.odb STAGE_DIR=$(BUILD)/cts $(REPAIR_ENV) \
 	        CLOCK_SLEW=$(CLOCK_SLEW) CLOCK_SKEW=$(CLOCK_SKEW) MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
@@ -209,7 +215,7 @@ cts: place
 
 global_route: cts
 	@$(STAGE) $(BUILD)/global_route/global_route \
-	    --inputs $(BUILD)/cts/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/global_route.tcl $(PNR_HOOKS) \
+	    --inputs $(BUILD)/cts/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/global_route.tcl $(PNR_HOOKS)$(MACRO_REPAIR_INPUTS) \
 	    --outputs $(BUILD)/global_route/ctu.odb $(BUILD)/global_route/route.guide \
 	    -- "env INPUT_DB=$(BUILD)/cts/ctu.odb STAGE_DIR=$(BUILD)/global_route $(REPAIR_ENV) \
 	        $(PNR) flow/global_route.tcl > $(BUILD)/global_route/global_route.log 2>&1"
@@ -289,6 +295,7 @@ include lp/errata.mk
 include status/grade_status.mk
 include status/ctu_status.mk
 include lp/lp.mk
+include lp/grade_lp.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk

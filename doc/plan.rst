@@ -715,3 +715,97 @@ pins and macro places, at 1.0 GHz, with spare groups as in the grade
 (``SPARE_GROUPS`` 11x4 6, 504 spares), and signed off by
 ``signoff/ctu_lp.toml``, whose ``[frozen]`` table keeps ports, pins, pin order
 and outline against release 1.0's final DEF.
+
+Release 3.1: the 1.1 GHz grade with gated macro clocks
+------------------------------------------------------
+
+Release 3.1 is the 1.1 GHz grade's low-power revision for the same slot. It
+is release 3.0's RTL, from the same patched sources, laid out again at 909 ps
+with the grade's synthesis, 50 ps macro clock lead and spare groups, on
+release 1.0's outline, pins and macro places and orientations. Its limits are
+the grade's, and every cycle figure, mode, scan and MBIST rule stays as in
+release 3.0. The design description ``lp/design_1g1_lp.json`` names release
+3.0's files with the clock at 0.909 ns, and the layout runs into a build
+folder of its own, since the grade's variables alone would lay out release
+1.1's RTL, which has no gates.
+
+The reason is the grade's power grid. Releases 2.0 and 2.1 of the grade read
+2.78% static drop on VDD with the SoC's straps every 46 um and 3.11% at
+92 um, the pitch that the 1.0 GHz part allows, so the grade is a drop-in only
+at the finer pitch. Most of the difference to the 1.0 GHz part is the macros'
+idle clock edges, which the gates remove.
+
+Power
+~~~~~
+
+The derivation is release 3.0's, redone from the grade's own sign-off of
+release 2.1 (run ``ctu_1g1_status``, 195.71 mW) and the enable cycles of each
+macro counted on the workload at 909 ps (``make grade-lp-ce-duty``). The
+enabled cycles do not change with the clock: 2,856 for each inverse bank, 432
+to 1,024 for the delta banks and 546 for the weights, in a busy window of
+67,872 cycles. The bench's clock has a half period of 455 ps, since the
+timescale rounds to 1 ps, so the window is 61,763 ns and sign-off's power of
+the grade is at a 910 ps cycle, 0.1% below what 909 ps would give. At
+1.345 pJ an edge the clock pins draw 2.956 mW a macro ungated.
+
+========================================  ============  ==============
+group                                     release 2.1   release 3.1,
+                                          grade (mW)    derived (mW)
+========================================  ============  ==============
+macro clock pins                          59.12         1.83
+fixed figure per macro that sign-off      106.15        106.15
+adds (5.5 mW a 256x128, 1.65 mW the
+256x32)
+other macro pins, macro leakage           2.81          2.81
+macros in all                             168.08        110.79
+sequential                                11.29         11.29
+combinational                             11.64         11.64
+clock, with the 20 gates in 3.1           4.70          4.75
+total                                     195.71        138.47
+========================================  ============  ==============
+
+The saving is 57.2 mW, and the 20 gates draw 0.05 mW. Sign-off's power goal
+of release 3.1 is the derived 138.5 mW plus 3%, 142.6 mW. As for release 3.0,
+the saving rests on the kit's macro views, which charge their clock energy on
+an idle edge as on an access, and would be smaller on a compiler SRAM.
+
+The static drop scales with the current drawn where the grid is weakest. In
+proportion to the power, the grade's 2.78% at 46 um and 3.11% at 92 um become
+about 1.97% and 2.20%. Release 3.0 read far less than that proportion: from
+release 2.1's 2.53% to 1.10% on VDD at 46 um (0.43) for 178.2 to 125.5 mW
+(0.70), since the drop is worst at the weights macro W and the macros lose
+most of their power with their clocks. By release 3.0's ratio, 3.1 is
+expected near 1.2% at 46 um and 1.4% at 92 um. Both pitches must stay within
+3%.
+
+Timing at 909 ps
+~~~~~~~~~~~~~~~~
+
+Release 3.0 at 1,000 ps keeps 189.1 ps at the gate enables in ``func``,
+151.8 ps in ``mbist`` and 129.2 ps into the macros. Taking 91 ps off each
+leaves about 98, 61 and 38 ps, and the macro inputs in ``mbist`` recompute to
+about 6 ps. The specification's 50 ps holds for every macro input in
+``func``, the gate enables among them, and ``mbist`` must meet the clock. The
+macro paths are therefore timed at placement and after the clock tree, before
+routing (``make grade-lp-stage-macro-paths``).
+
+After the tree the macro inputs kept 19.6 ps in ``func``, on the broadcast of
+the inverse store's write data and addresses to banks I7 and I8, through
+chains of RVT inverters with 120 to 150 ps of slew. Repair stops at the
+flow's 10 ps setup margin, so it never worked those paths. The tree and
+global route stages of release 3.1 therefore repair with 70 ps of setup
+uncertainty on the macro clock pins in ``func`` (``MACRO_REPAIR_UNCERTAINTY``),
+the SDC's 30 ps and the 40 ps between the two margins, and clear it before
+the hold repair and every report. With it the tree stage ends with 78.7 ps
+into the macros. The macro lead stays at 50 ps. A further cut would give
+each picosecond to the macro inputs and take about half of it from the hold
+into the macros at FF, which kept 26.3 ps in release 3.0.
+
+Layout
+~~~~~~
+
+Release 3.1 is signed off by ``signoff/ctu_1g1_lp.toml``, which includes the
+grade's limits, with a ``[frozen]`` table on ports, pins, pin order and
+outline against release 1.0's final DEF and the power goal above. The drop
+at the 92 um feed is read by ``make grade-lp-ir-wide``, a step of
+``make signoff``, which fails over 3% on either rail.

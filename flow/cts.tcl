@@ -184,7 +184,15 @@ write_db $::env(STAGE_DIR)/tree.odb
 # Repair with the tree at both corners, in every mode
 estimate_parasitics -placement
 repair_design
+set macro_margin [info exists ::env(MACRO_REPAIR_UNCERTAINTY)]
+if {$macro_margin} {
+    source [file join [file dirname [info script]] macro_margin.tcl]
+    macro_repair_margin $::env(MACRO_REPAIR_UNCERTAINTY)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$macro_margin} {
+    macro_repair_margin {}
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -39,7 +39,15 @@ report_worst_slack -min
 # Repair on the routes, then route the changed nets again
 global_route -start_incremental
 repair_design_all_ports $::env(SLEW_MARGIN)
+set macro_margin [info exists ::env(MACRO_REPAIR_UNCERTAINTY)]
+if {$macro_margin} {
+    source [file join [file dirname [info script]] macro_margin.tcl]
+    macro_repair_margin $::env(MACRO_REPAIR_UNCERTAINTY)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$macro_margin} {
+    macro_repair_margin {}
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 route_without_overflow -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
