@@ -37,6 +37,25 @@ ctu_1g1,setup_slack_ns,0.043064
 ctu_1g1,synth_cells,57422
 ctu_1g1,timed_endpoints,84662
 ctu_1g1,wire_length_um,1.08234e+06
+ctu_1g1_lp,bench_busy_end_ns,64952
+ctu_1g1_lp,bench_busy_start_ns,3189
+ctu_1g1_lp,bench_latency_cycles,296
+ctu_1g1_lp,bench_mbist_cycles,5132
+ctu_1g1_lp,bench_sweep_cycles,22602
+ctu_1g1_lp,bench_update_cycles,248
+ctu_1g1_lp,cell_area_um2,10935.7
+ctu_1g1_lp,core_area_um2,70570.3
+ctu_1g1_lp,die_area_um2,71734.5
+ctu_1g1_lp,excepted_endpoints,8
+ctu_1g1_lp,exceptions,11
+ctu_1g1_lp,hold_slack_ns,0.010923
+ctu_1g1_lp,max_delays_ns,1
+ctu_1g1_lp,period_ns,0.909
+ctu_1g1_lp,power_mw,138.953
+ctu_1g1_lp,setup_slack_ns,0.045977
+ctu_1g1_lp,synth_cells,57110
+ctu_1g1_lp,timed_endpoints,84770
+ctu_1g1_lp,wire_length_um,1.08139e+06
 ctu_1g1_status,bench_busy_end_ns,64952
 ctu_1g1_status,bench_busy_start_ns,3189
 ctu_1g1_status,bench_latency_cycles,296
