@@ -115,7 +115,7 @@ eco-signoff: eco-gds eco-picture
 	done; \
 	exit $$status
 
-# Picture of the ECO'd layout, for the README
+# Picture of the ECO'd layout, for the release notes
 eco-picture: eco-final
 	@$(STAGE) $(ECO_FINAL)/picture \
 	    --inputs $(ECO_FINAL)/ctu.def flow/picture.tcl flow/picture_palette.py \

@@ -40,7 +40,7 @@ grade-place: grade-sources
 grade-gds: grade-sources
 	@$(MAKE) --no-print-directory gds $(GRADE_VARS)
 
-# The routed picture, also copied for the README
+# The routed picture, also copied for the release notes
 grade-picture: grade-sources
 	@$(MAKE) --no-print-directory final_picture $(GRADE_VARS)
 	@cp $(GRADE_BUILD)/final/ctu_final.png doc/ctu_1g1_final.png

@@ -79,7 +79,7 @@ lp-global-route: lp-sources
 lp-gds: lp-sources
 	@$(MAKE) --no-print-directory gds $(LP_VARS)
 
-# The routed picture, also copied for the README
+# The routed picture, also copied for the release notes
 lp-picture: lp-sources
 	@$(MAKE) --no-print-directory final_picture $(LP_VARS)
 	@cp $(LP_BUILD)/final/ctu_final.png doc/ctu_lp_final.png

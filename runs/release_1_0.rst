@@ -27,22 +27,23 @@ Both sign-off runs, the plain one of ``make signoff`` and the one with
 ``--release``, gave the same verdict and figures, and the record check found
 every figure within 2% of ``runs/signoff.csv`` (commit ``fa5a170``). The
 rebuilt final DEF has the SHA-256 ``ff4ce5b4...`` of the working build that
-the README's figures come from; the GDS differs only in its header.
+the figures of the release notes (section Release 1.0) come from; the GDS
+differs only in its header.
 
-===============================  =============================  ==============
-figure                           README (run ``ctu_signoff``)   release 1.0
-===============================  =============================  ==============
-setup slack, SS, func and mbist  +36.1 ps                       +36.1 ps
-hold slack, FF, every mode       +14.9 ps                       +14.9 ps
-scan_shift setup slack, SS       +4.60 ns                       +4.60 ns
-IR drop, VDD / VSS               2.53% / 1.88%                  2.53% / 1.88%
-power, workload at TT            178.2 mW                       178.2 mW
-die area (goal 71,735 um2)       71,734 um2                     71,734 um2
-bench update / latency / sweep   248 / 296 / 22,602 cycles      the same
-MBIST                            5,132 cycles                   5,132 to 5,139
-coverage, lines / branches       100% / 99.8%                   the same
-mutants, all / control           29 of 30 / 20 of 20            the same
-===============================  =============================  ==============
+===============================  =================================  ==============
+figure                           release notes (``ctu_signoff``)    release 1.0
+===============================  =================================  ==============
+setup slack, SS, func and mbist  +36.1 ps                           +36.1 ps
+hold slack, FF, every mode       +14.9 ps                           +14.9 ps
+scan_shift setup slack, SS       +4.60 ns                           +4.60 ns
+IR drop, VDD / VSS               2.53% / 1.88%                      2.53% / 1.88%
+power, workload at TT            178.2 mW                           178.2 mW
+die area (goal 71,735 um2)       71,734 um2                         71,734 um2
+bench update / latency / sweep   248 / 296 / 22,602 cycles          the same
+MBIST                            5,132 cycles                       5,132 to 5,139
+coverage, lines / branches       100% / 99.8%                       the same
+mutants, all / control           29 of 30 / 20 of 20                the same
+===============================  =================================  ==============
 
 Every check of the project's own passed in the same ``make signoff``: the
 formal proofs and their broken copies, the register proof and its broken
@@ -68,6 +69,7 @@ open in ``signoff/pending``, since no sign-off check judges it: global
 routing ends with 5 gcell edges one track over the router's adjusted
 capacity (run ``ctu_route``, closing section), though none is short of
 tracks and detailed routing is clean. The known limits of what was checked
-are listed in the README: the IR drop rests on the SoC's feed along every M9
-pin, the macro figures on a typical Liberty, the DRC deck on 149 of 744
-windows, and two registers of the RTL check on the project's own proof.
+are listed in the release notes (section Known limits): the IR drop rests on
+the SoC's feed along every M9 pin, the macro figures on a typical Liberty,
+the DRC deck on 149 of 744 windows, and two registers of the RTL check on
+the project's own proof.

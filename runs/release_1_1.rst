@@ -85,6 +85,6 @@ The release bars leave nothing failed. The row of ``signoff/pending`` stays:
 release 1.0's global route ends with 5 gcell edges one track over the
 router's adjusted capacity (run ``ctu_route``, closing section), and the ECO
 routed its three nets incrementally on that route. The known limits are
-listed in the README, among them the short resets that the 1.1 bench does
-not reach, and the fill changes of the ECO, which sign-off's frozen check
-leaves out.
+listed in the release notes (section Known limits), among them the short
+resets that the 1.1 bench does not reach, and the fill changes of the ECO,
+which sign-off's frozen check leaves out.

@@ -90,7 +90,8 @@ track over the router's adjusted capacity (run ``ctu_route``, closing
 section), and the grade's with 14 (run ``ctu_1g1``, section Global routing),
 none short of tracks and each detailed route clean. The grade's IR drop
 meets the 3% only with the SoC's straps every 46 um, and the integration
-notes say so. The other known limits are listed in the README.
+notes say so. The other known limits are listed in the release notes
+(section Known limits).
 
 Later commits change records, documents and the DEF reader shared by two
 own checks (``check-m7``, ``check-spares``), which were run again on the

@@ -51,7 +51,7 @@ status-gds: status-final
 	        && python3 flow/check_reservation.py $(STATUS_FINAL)/ctu.gds --report $(STATUS_FINAL)/reservation.rpt \
 	            >> $(STATUS_FINAL)/gds.log 2>&1"
 
-# Routed picture, also copied for the README
+# Routed picture, also copied for the release notes
 status-picture: status-final
 	@$(STAGE) $(STATUS_FINAL)/picture \
 	    --inputs $(STATUS_FINAL)/ctu.def flow/picture.tcl flow/picture_palette.py \

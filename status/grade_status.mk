@@ -76,7 +76,7 @@ grade-status-gds: grade-status-final
 	        && python3 flow/check_reservation.py $(GRADE_STATUS_FINAL)/ctu.gds \
 	            --report $(GRADE_STATUS_FINAL)/reservation.rpt >> $(GRADE_STATUS_FINAL)/gds.log 2>&1"
 
-# Picture of the ECO'd layout, for the README
+# Picture of the ECO'd layout, for the release notes
 grade-status-picture: PERIOD_PS = 909
 grade-status-picture: grade-status-final
 	@$(STAGE) $(GRADE_STATUS_FINAL)/picture \
