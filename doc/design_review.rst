@@ -12,7 +12,9 @@ from reading the configuration registers against MBIST starts, updates and
 resets in short directed simulations of release 2.0's RTL, each then
 reproduced in the bench. R29 to R34 come from a reading of release 3.0's
 plan against the released RTL, constraints, clock tree stage and the kit's
-Liberty, before its RTL was written. The last column
+Liberty, before its RTL was written. R35 to R38 come from recomputing release
+3.1's budgets against release 3.0's and the grade's records before its
+layout. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -322,3 +324,47 @@ run ``ctu_signoff`` in the run records.
        release 2.1, and in ``test_mode`` the collar's bypass stands in for
        the macro as before.
      - ``check-scan`` flush of release 3.0's netlist; run ``ctu_lp``
+   * - R35
+     - The grade's make variables with ``MACRO_CLOCK_GATES`` added would lay
+       out the grade's copied sources, release 1.1's RTL, which has no
+       gates, so the clock tree stage would find no gate or the wrong RTL
+       would be signed off.
+     - serious
+     - Release 3.1 has its own design description (release 3.0's files,
+       0.909 ns) and build folder, with the grade's synthesis, lead and
+       spare settings.
+     - sign-off's frozen check and ``check-macro-paths`` with 20 of 20
+       gates found on ``ctu_1g1_lp``; run ``ctu_1g1_lp``
+   * - R36
+     - At 909 ps the macro inputs in ``mbist`` recompute to about 6 ps
+       (release 3.0: 97.4 ps), and those in ``func`` to about 38 ps against
+       50 ps.
+     - serious
+     - The macro inputs and gate enables are timed in both modes at
+       placement and after the tree, before routing. After the tree
+       ``func`` kept 19.6 ps into the macros, so the tree and global route
+       stages repair with 70 ps of setup uncertainty on the macro clock
+       pins in ``func`` (``MACRO_REPAIR_UNCERTAINTY``).
+     - ``make grade-lp-stage-macro-paths`` (78.7 ps after the tree);
+       ``check-macro-paths`` on the signed-off layout, 136.4 ps into the
+       macros in ``func``, 61.6 ps in ``mbist``; run ``ctu_1g1_lp``
+   * - R37
+     - Cutting the macro lead below 50 ps would help the macro inputs but
+       cost about half as much of the roughly 26 ps of hold into the macros
+       at FF.
+     - minor
+     - The lead stays at 50 ps, and the macro inputs are closed by repair
+       (R36).
+     - ``make grade-lp-gate-timing``: hold into the macros 24.4 ps at FF;
+       lead 55.0 ps at SS and 27.9 ps at FF; run ``ctu_1g1_lp``
+   * - R38
+     - The register tree absorbs the gate's 31 ps, so release 3.1's
+       insertion delay differs from the grade's, and the grade's views and
+       integration figures would not hold for it.
+     - minor
+     - The hand-off views come from release 3.1's own layout, and the
+       integration notes give its own insertion delay. The register mean
+       at SS is 283.4 ps, 2.7 ps above the grade's and 12.5 ps below release
+       3.0's, not nearer 3.0's as the reading expected.
+     - ``make grade-lp-clock-latency`` and ``make grade-lp-check-views``;
+       run ``ctu_1g1_lp``

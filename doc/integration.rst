@@ -553,6 +553,74 @@ grade, Spare cells): 504 spares in 56 groups, 44 over the middle band and 6
 along each of the west and east edges, with their places in release 3.0's
 final layout.
 
+Release 3.1
+-----------
+
+Release 3.1 is the 1.1 GHz grade's low-power revision for the same slot:
+release 3.0's RTL laid out again at 909 ps with the grade's synthesis, on
+release 1.0's outline, pins and macro places, with spare cells (run record
+``ctu_1g1_lp``; Coastline-CTU specification, section Release 3.1: the 1.1 GHz
+grade with gated macro clocks). Its function, registers and cycle figures are
+release 3.0's, and its clock, link budgets and timing at the boundary are the
+grade's (section The 1.1 GHz grade). Take its views from its own hand-off
+folder (``make grade-lp-handoff``, ``build/ctu_1g1_lp/handoff/``).
+
+The abstract is the same file as release 1.1's, 3.0's and the grade's. The
+netlist holds the 20 macro clock gates and 560 spare cells and ties, the
+Liberty views give an area of 37,422.590 um2, and every port arc agrees
+with the flat netlist within 2.6 ps at SS and 2.8 ps at FF.
+``spare_cells.tsv`` lists 504 spares in 56 groups, as for the grade.
+
+Each macro's clock passes through its own gate, as in release 3.0, and the
+macros lead the registers by about 55 ps at SS. Balance your tree to release
+3.1's own insertion delay (``make grade-lp-clock-latency``), in which the
+macros are measured at their own clock pins, behind the gates:
+
+======  =========  =======  ========  =========  ========
+corner  sinks      count    min (ps)  mean (ps)  max (ps)
+======  =========  =======  ========  =========  ========
+SS      registers  9,865    273.6     283.4      297.6
+SS      macros     20       220.6     228.4      234.6
+FF      registers  9,865    167.1     174.6      182.4
+FF      macros     20       140.6     146.7      153.1
+======  =========  =======  ========  =========  ========
+
+The workload draws 138.9 mW at 909 ps, against 195.7 mW in release 2.1 of
+the grade. With the feed of section Power the drop reads:
+
+================================  ============  ==========  ==========
+feed of each M9 pin               strap pitch   VDD drop    VSS drop
+================================  ============  ==========  ==========
+five points (sign-off)            46 um         1.20%       0.98%
+three points                      92 um         1.63%       1.45%
+================================  ============  ==========  ==========
+
+``make grade-lp-ir-wide`` gives the second row, and ``make signoff`` fails
+if either rail is over 3%. Release 3.1 therefore drops into release 1.0's
+slot at either strap pitch. As for release 3.0, the saving is the clock
+energy that the kit's macro views charge on an idle edge, so with compiler
+SRAMs expect a smaller saving and a drop nearer release 2.1's.
+
+Choosing a part by strap pitch
+------------------------------
+
+Every part fits release 1.0's slot with the same abstract. What decides
+whether a part drops into your grid is the pitch of your Pad straps over the
+block (section Power):
+
+==================================  ==========  =========  ==============================
+part                                clock       46 um      92 um
+==================================  ==========  =========  ==============================
+releases 1.0, 1.1, 2.1 (1.0 GHz)    1.0 GHz     2.53%      2.84%
+release 3.0                         1.0 GHz     1.10%      1.47%
+grade, releases 2.0 and 2.1         1.1 GHz     2.78%      3.11%, over the 3%
+release 3.1                         1.1 GHz     1.20%      1.63%
+==================================  ==========  =========  ==============================
+
+The figures are the VDD drop, which is the larger on every part. With straps
+every 92 um, take release 3.0 or 3.1, or a 1.0 GHz part of an earlier
+release. The grade of releases 2.0 and 2.1 needs straps every 46 um.
+
 Estimates
 ---------
 
