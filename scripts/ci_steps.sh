@@ -37,16 +37,12 @@ signoff_step() {
 step eco-sources make eco-sources
 step function signoff_step build/ci/function run signoff/ctu.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step eco-function signoff_step build/ci/eco-function run signoff/ctu_eco.toml \
-    --only lock,design,bench --out build/signoff/ci-eco-function
 step eco-bench-frozen make eco-bench-frozen
 step grade-sources make grade-sources
 step grade-function signoff_step build/ci/grade-function run signoff/ctu_1g1.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-function
 step eco-bench-pulses make eco-bench-pulses
 step status-sources make status-sources
-step status-function signoff_step build/ci/status-function run signoff/ctu_status.toml \
-    --only lock,design,bench --out build/signoff/ci-status-function
 step grade-status-function signoff_step build/ci/grade-status-function run signoff/ctu_1g1_status.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-status-function
 step status-bench-frozen make status-bench-frozen
@@ -57,15 +53,17 @@ step lp-sources make lp-sources
 step lp-function signoff_step build/ci/lp-function run signoff/ctu_lp.toml \
     --only lock,design,bench --out build/signoff/ci-lp-function
 step lp-bench-ungated make lp-bench-ungated
+step grade-lp-function signoff_step build/ci/grade-lp-function run signoff/ctu_1g1_lp.toml \
+    --only lock,design,bench --out build/signoff/ci-grade-lp-function
 step place make place
 step stage-checks make stage-checks
 step equivalence make equivalence
 step equivalence-points make equivalence-points equivalence-points-broken POINTS_NETLIST=build/ctu/place/ctu.v
 step early make early
-step grade-place make grade-place
-step grade-early make grade-early
-step grade-spares make check-spares CHECK_STAGE=place
 step lp-place make lp-place
+step grade-lp-place make grade-lp-place
+step grade-lp-early make grade-lp-early
+step grade-lp-spares make check-spares CHECK_STAGE=place SPARES_BUILD=build/ctu_1g1_lp
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
 step formal make formal formal-broken
