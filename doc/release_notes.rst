@@ -22,7 +22,7 @@ release  clock     change                                          release run  
                    in the grade
 3.0      1.0 GHz   each macro's clock gated by its enable, laid    ``release_3_0``  ``3ce08bd``
                    out again with spare cells
-3.1      1.1 GHz   release 3.0's RTL laid out again at 909 ps      ``release_3_1``  --
+3.1      1.1 GHz   release 3.0's RTL laid out again at 909 ps      ``release_3_1``  ``6024f1a``
 =======  ========  ==============================================  ===============  ===============
 
 Release 1.0
@@ -501,6 +501,12 @@ layout keeps 136.4 ps into the macros and 146.7 ps into the gates' enables.
 power goal (138.95 mW against 142.6 mW), setup +46.0 ps at SS and hold
 +10.9 ps at FF, and every own check passes. The global route's 7 gcell edges
 over the adjusted capacity are listed as ``global_route_overflow_1g1_lp``.
+``signoff run signoff/ctu_1g1_lp.toml --release`` gives SIGNOFF PASS. From a
+fresh clone of commit ``6024f1a``, ``make signoff`` rebuilt the final DEFs
+of releases 1.0 to 3.0, built release 3.1 to the DEF of its record
+(``bad6d730...``) and gave **SIGNOFF PASS** on all seven configurations with
+every own check, hand-off folder and view check, in 10,887 s (run
+``release_3_1``).
 
 Open rows and known limits
 --------------------------
@@ -631,6 +637,7 @@ layout                          picture                             command
 2.1, 1.0 GHz                    ``doc/ctu_status_final.png``        ``make status-picture``
 2.1, the grade                  ``doc/ctu_1g1_status_final.png``    ``make grade-status-picture``
 3.0                             ``doc/ctu_lp_final.png``            ``make lp-picture``
+3.1                             ``doc/ctu_1g1_lp_final.png``        ``make grade-lp-picture``
 ==============================  ==================================  ================================
 
 Sources of the releases

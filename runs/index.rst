@@ -48,6 +48,7 @@ run                         stage reached    WNS         TNS         hold       
 ``release_3_0``             release, PASS    42.5 ps     0           14.2 ps    2         0           37,867
 ``ctu_1g1_lp`` (first)      clock tree       9.3 ps      0           14.7 ps    --        not routed  37,836
 ``ctu_1g1_lp``              sign-off, PASS   46.0 ps     0           10.9 ps    7         0           38,308
+``release_3_1``             release, PASS    46.0 ps     0           10.9 ps    7         0           38,308
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -76,7 +77,8 @@ whose area is that of global routing. ``release_3_0`` is its release run.
 The ``ctu_1g1_lp`` rows are release 3.1, the 1.1 GHz grade with gated macro
 clocks: a first clock tree stage whose macro inputs kept 19.6 ps in ``func``,
 judged there, and the signed-off layout, whose repair worked the macro inputs
-to 50 ps.
+to 50 ps. ``release_3_1`` is its release run, beside which every earlier
+layout was rebuilt to its recorded DEF and signed off again.
 
 Records of checks that stand beside the runs:
 

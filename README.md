@@ -28,7 +28,8 @@ flow of commit `a2f3c8a` and recorded as the rows `ctu_lp` of
 `release_3_0` repeated them on a fresh clone of commit `3ce08bd`. Release
 3.1's come from the sign-off of its layout, built with the flow of commit
 `77f5988` and recorded as the rows `ctu_1g1_lp` at commit `2edd3cf` (run
-`ctu_1g1_lp`). The 1.1 GHz grade's limits are release 1.1's with the clock at 909 ps, the link
+`ctu_1g1_lp`). The release run `release_3_1` repeated both parts' figures,
+and rebuilt every earlier layout, on a fresh clone of commit `6024f1a`. The 1.1 GHz grade's limits are release 1.1's with the clock at 909 ps, the link
 budgets in ps and the macro power scaled with the clock.
 
 | target | limit | 3.0, 1.0 GHz | run, commit | 3.1, 1.1 GHz | run, commit |
