@@ -68,7 +68,8 @@ Landing checks
 
 The landing checks (``.ci/run`` with an empty home) passed on a fresh clone
 of ``05f7c63``: 28 passed, 0 failed, in 1,452 s while ``make signoff`` ran
-beside them; they were not timed alone. Release 3.1 adds its bench at 909 ps
+beside them, and on a fresh clone of ``e37da66`` alone: 28 passed, 0 failed,
+in 1,168 s, against release 3.0's 1,177 s. Release 3.1 adds its bench at 909 ps
 (``grade-lp-function``, 19 s), its placement (``grade-lp-place``, 106 s)
 and, on that placement, sign-off's early checks and the spare check
 (``grade-lp-early``, ``grade-lp-spares``). These steps were dropped because
