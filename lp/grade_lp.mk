@@ -73,7 +73,7 @@ GRADE_LP_CHECK_VARS := $(GRADE_LP_VARS) CHECK_DEF=$(GRADE_LP_BUILD)/final/ctu.de
     CHECK_DESIGN=lp/design_1g1_lp.json SIGNOFF_OUT=$(GRADE_LP_SIGNOFF_OUT) CHECKS_BUILD=build/checks-1g1-lp \
     SPARES_BUILD=$(GRADE_LP_BUILD) POINTS_NETLIST=$(GRADE_LP_BUILD)/final/ctu.v POINTS_DESIGN=$(LP_SRC)/design.json \
     POINTS_BUILD=build/equiv-points-1g1-lp MACRO_GATES="*.u_macro_gate.u_icg" MACRO_GATE_COUNT=20
-GRADE_LP_CHECKS := check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan \
+GRADE_LP_CHECKS := check-scan check-xprop check-macro-paths check-macro-paths-mbist check-vt check-m7 check-floorplan \
     check-spares equivalence-points grade-lp-check-views grade-lp-check-views-fail grade-lp-ir-wide
 
 grade-lp-signoff: grade-lp-gds grade-lp-picture
@@ -145,3 +145,10 @@ grade-lp-stage-macro-paths:
 lp-stage-macro-paths:
 	@mkdir -p $(LP_BUILD)/macro_paths
 	@$(MAKE) --no-print-directory stage-macro-paths $(LP_VARS)
+
+# Macro input, gate enable and read paths in mbist on the signed-off layout,
+# which fail below 0
+grade-lp-macro-paths-mbist:
+	@$(MAKE) --no-print-directory check-macro-paths-mbist $(GRADE_LP_CHECK_VARS)
+
+.PHONY: grade-lp-macro-paths-mbist

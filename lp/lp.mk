@@ -113,7 +113,7 @@ LP_CHECK_VARS := $(LP_VARS) CHECK_DEF=$(LP_BUILD)/final/ctu.def CHECK_NETLIST=$(
     SIGNOFF_OUT=$(LP_SIGNOFF_OUT) CHECKS_BUILD=build/checks-lp SPARES_BUILD=$(LP_BUILD) \
     POINTS_NETLIST=$(LP_BUILD)/final/ctu.v POINTS_DESIGN=$(LP_SRC)/design.json POINTS_BUILD=build/equiv-points-lp \
     MACRO_GATES="*.u_macro_gate.u_icg" MACRO_GATE_COUNT=20
-LP_CHECKS := check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan \
+LP_CHECKS := check-scan check-xprop check-macro-paths check-macro-paths-mbist check-vt check-m7 check-floorplan \
     check-spares equivalence-points lp-check-views lp-check-views-fail
 
 lp-signoff: lp-gds lp-picture
@@ -147,3 +147,10 @@ lp-gate-timing:
 lp-clock-latency:
 	@$(MAKE) --no-print-directory clock-latency DOC_LAYOUT=$(LP_BUILD)/final DOC_SIGNOFF=$(LP_SIGNOFF_OUT) \
 	    DOC_BUILD=build/integration-lp
+
+# Macro input, gate enable and read paths in mbist on the signed-off layout,
+# which fail below 0
+lp-macro-paths-mbist:
+	@$(MAKE) --no-print-directory check-macro-paths-mbist $(LP_CHECK_VARS)
+
+.PHONY: lp-macro-paths-mbist

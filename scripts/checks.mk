@@ -25,7 +25,7 @@ M7_STAGE = $(if $(filter place,$(CHECK_STAGE)),--unrouted)
 
 SIGNOFF_CHECKS += check-scan check-xprop check-macro-paths check-vt check-m7 check-floorplan
 
-.PHONY: check-scan check-xprop check-macro-paths check-vt check-m7 check-spares check-scripts-fail
+.PHONY: check-scan check-xprop check-macro-paths check-macro-paths-mbist check-vt check-m7 check-spares check-scripts-fail
 
 # Commands of each check, less the inputs that a test case gives
 
@@ -54,6 +54,13 @@ MACRO_GATE_OPTIONS = $(if $(MACRO_GATES), --gates '$(MACRO_GATES)' --gate-count 
 
 check-macro-paths:
 	@$(MACRO_PATHS_CHECK) $(MACRO_TIMING)$(MACRO_GATE_OPTIONS) --build $(CHECKS_BUILD)/macro_paths
+
+# The same paths in mbist on the signed-off layout, which must meet the clock
+# (margin 0): macro inputs, gate enables and read paths at SS
+MBIST_MACRO_PATHS_CHECK = python3 scripts/check_macro_paths.py --sdc constraints/ctu_mbist.sdc --mode mbist --margin 0
+
+check-macro-paths-mbist:
+	@$(MBIST_MACRO_PATHS_CHECK) --signoff $(SIGNOFF_OUT)$(MACRO_GATE_OPTIONS) --build $(CHECKS_BUILD)/macro_paths_mbist
 
 check-vt:
 	@$(VT_CHECK) --netlist $(CHECK_NETLIST)
