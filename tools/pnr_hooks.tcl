@@ -23,3 +23,22 @@ proc repair_routed {setup_margin hold_margin slew_margin drc_report} {
         -design_args [list -case_ports -slew_margin $slew_margin] \
         -route_args [list -output_drc $drc_report]
 }
+
+# Global route, and give the router's overflow summary as three texts: the
+# first routes' overflow, the last pass's and the edges over the adjusted
+# capacity, each empty where the router printed none
+proc global_route_summary {args} {
+    utl::teeStringBegin
+    global_route {*}$args
+    set text [utl::teeStringEnd]
+    set first {}
+    regexp {Overflow of the first routes: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $text first
+    set last {}
+    foreach last [regexp -all -inline {Overflow: \d+ tracks on \d+ gcell edges, \d+ edges short of tracks} $text] {}
+    set adjusted {}
+    regexp {\d+ gcell edges exceed the adjusted capacity by \d+ tracks} $text adjusted
+    if {![regexp {GRT-} $text]} {
+        error "global route: the router printed no report"
+    }
+    return [list $first $last $adjusted]
+}
