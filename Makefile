@@ -41,7 +41,8 @@ MODE_SDCS := $(foreach mode,$(MODES),$(mode) constraints/ctu_$(mode).sdc)
 CORNER_SETUP := flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/layers.tcl
 
 .PHONY: all synth floorplan grid scan global_place stitch stage_check stage-checks place picture timing \
-        cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean ci
+        cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean ci \
+        trial_route
 
 all: place picture timing
 
@@ -81,15 +82,18 @@ FLOORPLAN_ENV := env NETLIST=$(BUILD)/synth/ctu.v STAGE_DIR=$(FP) \
 # A part that takes another's outline sets CORE_SIZE to that core's width and
 # height in um; empty, the core is sized from the netlist
 CORE_SIZE :=
+# A part with a macro arrangement and slot of its own names its file here;
+# empty, release 1.0's rows are taken and the stage's command is unchanged
+ARRANGEMENT :=
 SIZE_CORE = python3 flow/floorplan.py $(FP)/design.tsv \
     --die-tcl $(FP)/die.tcl --macros-tcl $(FP)/macros.tcl --json $(FP)/floorplan.json \
-    $(if $(CORE_SIZE),--core $(CORE_SIZE))
+    $(if $(CORE_SIZE),--core $(CORE_SIZE))$(if $(ARRANGEMENT), --arrangement $(ARRANGEMENT))
 PLACE_PINS := python3 flow/pins.py $(FP)/design.tsv $(FP)/floorplan.json --tcl $(FP)/pins.tcl
 
 floorplan: synth
 	@$(STAGE) $(FP)/floorplan \
 	    --inputs $(BUILD)/synth/ctu.v $(SETUP) flow/floorplan_query.tcl \
-	        flow/floorplan.py flow/pins.py flow/floorplan.tcl \
+	        flow/floorplan.py flow/pins.py flow/floorplan.tcl$(if $(ARRANGEMENT), $(ARRANGEMENT)) \
 	    --outputs $(FP)/ctu.odb $(FP)/ctu.def $(FP)/floorplan.json \
 	    -- "env NETLIST=$(BUILD)/synth/ctu.v QUERY_OUT=$(FP)/design.tsv \
 	            $(PNR) flow/floorplan_query.tcl > $(FP)/query.log 2>&1 \
@@ -121,6 +125,10 @@ scan: grid
 
 COLLAR_REACH := 12
 COLLAR_MARGIN := 2
+# Units that a floorplan holds in a box of their own during global
+# placement, as "prefix x0 y0 x1 y1" in um separated by ';'. Left empty, as
+# in releases 1.0 to 3.1, the stage's command is unchanged.
+UNIT_REGIONS :=
 
 global_place: scan
 	@$(STAGE) $(BUILD)/global_place/global_place \
@@ -128,7 +136,7 @@ global_place: scan
 	    --outputs $(BUILD)/global_place/ctu.odb $(BUILD)/global_place/ctu.def \
 	    -- "env INPUT_DB=$(BUILD)/scan/ctu.odb STAGE_DIR=$(BUILD)/global_place SDC=$(SDC) \
 	        DONT_USE_CELLS='$(DONT_USE_CELLS)' PLACE_DENSITY=$(PLACE_DENSITY) ROUTABILITY_TARGET=$(ROUTABILITY_TARGET) \
-	        COLLAR_REACH=$(COLLAR_REACH) COLLAR_MARGIN=$(COLLAR_MARGIN) \
+	        COLLAR_REACH=$(COLLAR_REACH) COLLAR_MARGIN=$(COLLAR_MARGIN)$(if $(UNIT_REGIONS), UNIT_REGIONS='$(UNIT_REGIONS)') \
 	        $(PNR) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1"
 
 # Scan chains by place
@@ -339,15 +347,35 @@ timing: place
 	        $(PNR) flow/report_timing.tcl > $(BUILD)/place/timing.log 2>&1"
 	@head -3 $(BUILD)/place/timing_func.rpt
 
+# Trial global route of the placement, before the clock tree and repair, for
+# judging a floorplan's routing supply; its map is drawn on the floorplan
+
+trial_route: place
+	@$(STAGE) $(BUILD)/trial_route/trial_route \
+	    --inputs $(BUILD)/place/ctu.odb $(SETUP) flow/trial_route.tcl $(PNR_HOOKS) flow/congestion_map.py \
+	    --outputs $(BUILD)/trial_route/summary.txt $(BUILD)/trial_route/congestion.rpt $(BUILD)/trial_route/congestion.png \
+	    -- "env INPUT_DB=$(BUILD)/place/ctu.odb STAGE_DIR=$(BUILD)/trial_route \
+	            $(PNR) flow/trial_route.tcl > $(BUILD)/trial_route/trial_route.log 2>&1 \
+	        && python3 flow/congestion_map.py $(BUILD)/place/ctu.def --floorplan $(FP)/floorplan.json \
+	            --report $(BUILD)/trial_route/congestion.rpt --out $(BUILD)/trial_route/congestion.png \
+	            > $(BUILD)/trial_route/map.log 2>&1"
+	@cat $(BUILD)/trial_route/summary.txt $(BUILD)/trial_route/map.log
+
 # Floorplan and scan targets, and a spoiled copy that must fail them
 
 CHECK_ARGS := --def $(BUILD)/place/ctu.def --scan-def $(BUILD)/scan/ctu.def \
     --floorplan $(FP)/floorplan.json --chains $(BUILD)/stitch/chains.tsv --layers flow/layers.tcl
 
+# Bad inputs, each of which the check must fail; a part with an arrangement of
+# its own adds the cases of its own figures
+FLOORPLAN_CASES = tests/cases/floorplan$(if $(ARRANGEMENT), tests/cases/floorplan_arrangement)
+
 check-floorplan: place
 	@python3 scripts/check_floorplan.py $(CHECK_ARGS)
-	@test -n "$(wildcard tests/cases/floorplan/*.json)" || { echo "no test case in tests/cases/floorplan"; exit 1; }
-	@for case in tests/cases/floorplan/*.json; do \
+	@for folder in $(FLOORPLAN_CASES); do \
+	    test -n "$$(ls $$folder/*.json 2>/dev/null)" || { echo "no test case in $$folder"; exit 1; }; \
+	done
+	@for case in $(foreach folder,$(FLOORPLAN_CASES),$(folder)/*.json); do \
 	    python3 scripts/check_floorplan.py $(CHECK_ARGS) --case $$case || exit 1; \
 	done
 

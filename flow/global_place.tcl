@@ -72,6 +72,30 @@ foreach macro $macros {
         [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
 }
 
+# Units held in a region of their own, where a floorplan asks for one:
+# UNIT_REGIONS lists "prefix x0 y0 x1 y1" in um, separated by ';', and each
+# unit's cells (named under the prefix) must stand inside its box
+if {[info exists ::env(UNIT_REGIONS)]} {
+    foreach spec [split $::env(UNIT_REGIONS) ";"] {
+        if {[llength $spec] != 5} { error "unit region '$spec' is not: prefix x0 y0 x1 y1" }
+        lassign $spec prefix x0 y0 x1 y1
+        set region [odb::dbRegion_create $block "${prefix}_unit_region"]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+            [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+        set group [odb::dbGroup_create $region "${prefix}_unit_group"]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string first "${prefix}." [$inst getName]] == 0} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        if {$count == 0} { error "unit region: no cell under $prefix" }
+        puts [format "unit %s: %d cells in (%.1f %.1f) (%.1f %.1f) um" $prefix $count $x0 $y0 $x1 $y1]
+    }
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
     -routability_target_rc_metric $::env(ROUTABILITY_TARGET)
 

@@ -25,6 +25,8 @@ RESERVED_PERIOD = 6.144
 RESERVED_WIDTH = 2.048
 READ_PIN_BAND = 37.0          # read data pins lie this far from the bottom of a macro as drawn
 EDGE_TOLERANCE = 0.5
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 
 NORTH = {"N", "FN"}
 SOUTH = {"S", "FS"}
@@ -192,9 +194,14 @@ def run_checks(args):
     cell_area += sum(sizes[master][0] * sizes[master][1] for _, master in swapped.unplaced)
     core_area = (core["right"] - core["left"]) * (core["top"] - core["bottom"])
     utilization = cell_area / core_area
-    checker.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    # A part whose slot sets its outline states its own utilization, which the
+    # floorplan script measured; release 1.0's outline was sized at 52%
+    arrangement = floorplan.get("arrangement")
+    target = arrangement["utilization"] if arrangement else UTILIZATION
+    checker.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{100 * utilization:.2f}% of the core after the scan swap with taps, "
-                  f"target {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f}")
+                  + (f"the floorplan's stated {100 * target:.2f}% (outline from the slot)" if arrangement
+                     else f"target {100 * UTILIZATION:.0f}%") + f" within {100 * UTILIZATION_TOLERANCE:.1f}")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in placed.components.values())
     print(f"      placed design: {100 * placed_area / core_area:.2f}% with port buffers and repair")
 
@@ -204,6 +211,21 @@ def run_checks(args):
                   f"core {core['right'] - core['left']:.3f} x {core['top'] - core['bottom']:.3f} um, "
                   f"aspect {aspect:.4f} against {ASPECT:.4f}")
     die = placed.die
+    if arrangement:
+        # The slot: the die within it, and the core the largest 4:3 core on the
+        # row, site and macro grids whose die fits it
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        slot = arrangement["slot_die_area"]
+        core_w, core_h = core["right"] - core["left"], core["top"] - core["bottom"]
+        bigger_h = core_h + 8 * ROW_HEIGHT
+        bigger_w = round(round(bigger_h * ASPECT / SITE_WIDTH) * SITE_WIDTH, 4)
+        bigger = (bigger_w + (die[2] - die[0]) - core_w) * (bigger_h + (die[3] - die[1]) - core_h)
+        placed_core = (die[2] - die[0] - core_w, die[3] - die[1] - core_h)
+        checker.check("slot", die_area <= slot and bigger > slot and abs(placed_core[0] - placed_core[1]) < 1e-3
+                      and abs(die_area - arrangement["die_area"]) < 0.01,
+                      f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {die_area:.1f} um2 in a slot of "
+                      f"{slot:.1f} um2; the next core on the grids ({bigger_w:.2f} x {bigger_h:.2f} um) would take "
+                      f"{bigger:.1f} um2; the floorplan states {arrangement['die_area']:.1f} um2")
     inside = all(die[0] <= box[0] and box[2] <= die[2] and die[1] <= box[1] and box[3] <= die[3]
                  for box in boxes.values())
     checker.check("macros inside", inside and len(macros) == 20, f"{len(macros)} macros in the die")
@@ -222,15 +244,16 @@ def run_checks(args):
 
     # Facing pairs: the first of each pair is turned so its pin edge faces the second's
     pair_faults = []
+    channel_target = floorplan["pin_channel"] if arrangement else CHANNEL
     for row, first_orient, second_orient in ((north, "FN", "N"), (south, "S", "FS")):
         for first, second in zip(row[0::2], row[1::2]):
             channel = boxes[second][0] - boxes[first][2]
             if macros[first]["orient"] != first_orient or macros[second]["orient"] != second_orient:
                 pair_faults.append(f"{first}/{second} turned {macros[first]['orient']}/{macros[second]['orient']}")
-            if abs(channel - CHANNEL) > CHANNEL_TOLERANCE:
+            if abs(channel - channel_target) > CHANNEL_TOLERANCE:
                 pair_faults.append(f"{first}/{second} channel {channel:.2f} um")
     checker.check("facing pairs", not pair_faults,
-                  f"five pairs a row around {CHANNEL:.0f} um pin channels"
+                  f"five pairs a row around {channel_target:.0f} um pin channels"
                   + (f"; {'; '.join(pair_faults)}" if pair_faults else ""))
 
     # Read data pins towards the middle band
@@ -302,6 +325,20 @@ def run_checks(args):
         width = die[2] - die[0]
         checker.check("south opening", width / 4 < middle < 3 * width / 4,
                       f"south pins centred at {middle:.1f} um of {width:.1f} um")
+    if south_pins and arrangement:
+        # The opening is the south pins' span and the flow's clearance on each
+        # side, the macros' keep-out and the pin script's 2 um margin
+        left_edges = [box[2] for box in south_boxes if box[2] <= min(south_pins)]
+        right_edges = [box[0] for box in south_boxes if box[0] >= max(south_pins)]
+        opening = (min(right_edges) if right_edges else die[2]) - (max(left_edges) if left_edges else die[0])
+        span = max(south_pins) - min(south_pins)
+        pitch = span / (len(south_pins) - 1) if len(south_pins) > 1 else 0.0
+        clearance = keepout + 2.0
+        checker.check("opening width", abs(opening - arrangement["south_opening"]) <= SITE_WIDTH
+                      and opening - span <= 2 * clearance + 2 * pitch + 0.01,
+                      f"{opening:.2f} um between the south macros (the floorplan states "
+                      f"{arrangement['south_opening']:.2f}), {len(south_pins)} pins over {span:.2f} um at "
+                      f"{pitch:.3f} um pitch, {clearance:.1f} um clearance each side")
 
     # Routing layers
     signal_layers = {layer for pin in placed.pins.values() if pin["use"] not in ("POWER", "GROUND")
