@@ -1,4 +1,4 @@
-include = ["signoff/ctu_1g1.limits.toml", "signoff/ctu_common.toml"]
+include = ["signoff/ctu_1g1.limits.toml", "signoff/ctu_common.toml", "signoff/ctu_feed.toml"]
 design = "grade/design_1g1.json"
 
 # layout = "build/..." signs off a trial layout of the grade in another folder

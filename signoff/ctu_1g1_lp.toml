@@ -1,4 +1,4 @@
-include = ["signoff/ctu_1g1.limits.toml", "signoff/ctu_common.toml"]
+include = ["signoff/ctu_1g1.limits.toml", "signoff/ctu_common.toml", "signoff/ctu_feed.toml"]
 name = "ctu_1g1_lp"
 design = "lp/design_1g1_lp.json"
 

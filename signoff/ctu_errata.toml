@@ -1,4 +1,4 @@
-include = ["signoff/ctu.limits.toml", "signoff/ctu_common.toml"]
+include = ["signoff/ctu.limits.toml", "signoff/ctu_common.toml", "signoff/ctu_feed.toml"]
 name = "ctu_errata"
 design = "$design"
 
