@@ -304,6 +304,7 @@ include status/grade_status.mk
 include status/ctu_status.mk
 include lp/lp.mk
 include lp/grade_lp.mk
+include compact/compact.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk
@@ -311,8 +312,8 @@ include doc/doc.mk
 
 # Sign-off of release 1.0's layout built from scratch, with the project's own
 # checks, then those of release 1.1's ECO, the 1.1 GHz grade, release 2.1's two
-# ECOs, release 3.0 and release 3.1, each with its own; every one runs, and
-# any that fails fails the target
+# ECOs, release 3.0, release 3.1 and release 4.0, each with its own; every one
+# runs, and any that fails fails the target
 
 signoff: gds final_picture eco-gds eco-picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -330,6 +331,7 @@ signoff: gds final_picture eco-gds eco-picture
 	$(MAKE) --no-print-directory grade-status-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-lp-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 picture: place

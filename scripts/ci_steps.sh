@@ -60,7 +60,10 @@ step stage-checks make stage-checks
 step equivalence make equivalence
 step equivalence-points make equivalence-points equivalence-points-broken POINTS_NETLIST=build/ctu/place/ctu.v
 step early make early
-step lp-place make lp-place
+step compact-place make compact-place
+step compact-crossings make compact-crossings
+step compact-trial-route make compact-trial-route
+step compact-floorplan make compact-check-floorplan
 step grade-lp-place make grade-lp-place
 step grade-lp-early make grade-lp-early
 step grade-lp-spares make check-spares CHECK_STAGE=place SPARES_BUILD=build/ctu_1g1_lp
