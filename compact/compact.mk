@@ -26,7 +26,7 @@ COMPACT_VARS := BUILD=$(COMPACT_BUILD) DESIGN_JSON=compact/design_compact.json P
     ARRANGEMENT=$(COMPACT_ARRANGEMENT) MACRO_CLOCK_LEAD=50 SPARE_GROUPS="11x4 6" \
     MACRO_CLOCK_GATES="*.u_macro_gate.u_icg" UNIT_REGIONS="$(COMPACT_UNIT_REGIONS)" PLACE_DENSITY=0.55
 
-.PHONY: compact-floorplan compact-crossings compact-trial-route compact-trial-candidates compact-place compact-cts compact-global-route \
+.PHONY: compact-floorplan compact-crossings compact-crossings-fail compact-trial-route compact-trial-candidates compact-place compact-cts compact-global-route \
         compact-gds compact-picture compact-floorplan-picture compact-handoff compact-check-views \
         compact-check-views-fail compact-signoff compact-paths compact-early compact-gate-timing \
         compact-clock-latency compact-ir-wide compact-stage-macro-paths compact-macro-paths-mbist \
@@ -55,6 +55,17 @@ compact-crossings: compact-floorplan
 	    release_1_0=build/ctu/floorplan/floorplan.json \
 	    --netlist $(COMPACT_BUILD)/synth/ctu.v --rtl $(RTL) --out $(COMPACT_CROSSINGS)/crossings.rst \
 	    --chosen $(basename $(notdir $(COMPACT_ARRANGEMENT)))
+
+# The same count must fail when the chosen arrangement is one over the gate,
+# release 1.0's order in the compact slot
+compact-crossings-fail: compact-crossings
+	@python3 scripts/crossing_count.py a_release_1_order=$(COMPACT_CROSSINGS)/a_release_1_order.json \
+	    --netlist $(COMPACT_BUILD)/synth/ctu.v --rtl $(RTL) --out $(COMPACT_CROSSINGS)/bad_case.rst \
+	    --chosen a_release_1_order > $(COMPACT_CROSSINGS)/bad_case.log 2>&1; status=$$?; \
+	tail -n 1 $(COMPACT_CROSSINGS)/bad_case.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL crossing count" $(COMPACT_CROSSINGS)/bad_case.log; then \
+	    echo "PASS compact-crossings-fail: the count fails a chosen arrangement over the gate, as it must"; \
+	else echo "FAIL compact-crossings-fail: the count did not fail on an arrangement over the gate"; exit 1; fi
 
 # Trial global route of the first placement, before the clock tree: overflow
 # against the adjusted capacity and against the physical tracks, and the map

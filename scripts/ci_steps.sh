@@ -61,7 +61,7 @@ step equivalence make equivalence
 step equivalence-points make equivalence-points equivalence-points-broken POINTS_NETLIST=build/ctu/place/ctu.v
 step early make early
 step compact-place make compact-place
-step compact-crossings make compact-crossings
+step compact-crossings make compact-crossings compact-crossings-fail
 step compact-trial-route make compact-trial-route
 step compact-floorplan make compact-check-floorplan
 step grade-lp-place make grade-lp-place
