@@ -42,3 +42,15 @@ proc global_route_summary {args} {
     }
     return [list $first $last $adjusted]
 }
+
+# Check the routed layout's design rules into a report, and give the count of
+# faults that the router found
+proc count_routing_faults {report} {
+    utl::teeStringBegin
+    drt::check_drc -output_file $report
+    set text [utl::teeStringEnd]
+    if {![regexp {check_drc: (\d+) violations} $text -> faults]} {
+        error "routing check: the router gave no count of faults"
+    }
+    return $faults
+}
