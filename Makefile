@@ -42,7 +42,7 @@ CORNER_SETUP := flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/layers.tcl
 
 .PHONY: all synth floorplan grid scan global_place stitch stage_check stage-checks place picture timing \
         cts global_route route eco final gds final_picture handoff signoff check-floorplan equivalence early lanes clean ci \
-        trial_route
+        trial_route port_eco
 
 all: place picture timing
 
@@ -257,6 +257,23 @@ eco: route
 	        ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
 	        $(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1"
 
+# A stronger buffer for each output port buffer over the slew limit, on the
+# routed layout, where a part asks for it; left empty, as in releases 1.0 to
+# 3.1, the final stage takes the repair's layout and its command is unchanged
+
+PORT_ECO :=
+PORT_SLEW_LIMIT := 320
+PORT_BUFFER_STRONG := BUFx4_ASAP7_75t_R
+
+port_eco: eco
+	@$(STAGE) $(BUILD)/port_eco/port_eco \
+	    --inputs $(BUILD)/eco/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/port_eco.tcl $(PNR_HOOKS) $(ECO_HOOKS) \
+	    --outputs $(BUILD)/port_eco/ctu.odb $(BUILD)/port_eco/ctu.def \
+	    -- "env INPUT_DB=$(BUILD)/eco/ctu.odb STAGE_DIR=$(BUILD)/port_eco MODE_SDCS='$(MODE_SDCS)' \
+	        PORT_SLEW_LIMIT=$(PORT_SLEW_LIMIT) SLEW_MARGIN=$(SLEW_MARGIN) PORT_BUFFER_STRONG=$(PORT_BUFFER_STRONG) \
+	        FILL_CELLS='$(FILL_CELLS)' \
+	        $(PNR) flow/port_eco.tcl > $(BUILD)/port_eco/port_eco.log 2>&1"
+
 # Final database, the GDS merged from it, the reservation check and the
 # picture
 
@@ -266,11 +283,13 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 PLATFORM_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FINAL := $(BUILD)/final
 
-final: eco
+FINAL_INPUT = $(if $(PORT_ECO),port_eco,eco)
+
+final: $(FINAL_INPUT)
 	@$(STAGE) $(FINAL)/final \
-	    --inputs $(BUILD)/eco/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/final.tcl $(PNR_HOOKS) \
+	    --inputs $(BUILD)/$(FINAL_INPUT)/ctu.odb $(CORNER_SETUP) $(SDC_FILES) flow/final.tcl $(PNR_HOOKS) \
 	    --outputs $(FINAL)/ctu.odb $(FINAL)/ctu.def $(FINAL)/ctu.v $(FINAL)/timing.rpt \
-	    -- "env INPUT_DB=$(BUILD)/eco/ctu.odb STAGE_DIR=$(FINAL) MODE_SDCS='$(MODE_SDCS)' \
+	    -- "env INPUT_DB=$(BUILD)/$(FINAL_INPUT)/ctu.odb STAGE_DIR=$(FINAL) MODE_SDCS='$(MODE_SDCS)' \
 	        TIMING_REPORT=$(FINAL)/timing.rpt \
 	        $(PNR) flow/final.tcl > $(FINAL)/final.log 2>&1"
 

@@ -17,6 +17,10 @@ COMPACT_CANDIDATES := $(sort $(wildcard compact/arrangements/*.json))
 # 41 ps at the far inverse banks after the routed repair (run record, section
 # Floorplan)
 COMPACT_UNIT_REGIONS := u_mbist 144 104 156 116
+# The port ECO gives a stronger buffer to each output port buffer over the
+# slew limit less the margin: two output registers of the streamer stand
+# 160 um from their pins, and their BUFx2 drove 328 and 338 ps at sign-off
+# against 320 ps (run record, section Sign-off).
 # A placement density of 0.55 instead of 0.6 spreads the cells further into
 # the pin channels and the opening, and leaves the band's horizontal tracks to
 # the buses that cross it: the global route ends with 16 edges over the
@@ -24,7 +28,7 @@ COMPACT_UNIT_REGIONS := u_mbist 144 104 156 116
 # tree instead of 102.8 ps (run record, section Global routing)
 COMPACT_VARS := BUILD=$(COMPACT_BUILD) DESIGN_JSON=compact/design_compact.json PERIOD_PS=1000 \
     ARRANGEMENT=$(COMPACT_ARRANGEMENT) MACRO_CLOCK_LEAD=50 SPARE_GROUPS="11x4 6" \
-    MACRO_CLOCK_GATES="*.u_macro_gate.u_icg" UNIT_REGIONS="$(COMPACT_UNIT_REGIONS)" PLACE_DENSITY=0.55
+    MACRO_CLOCK_GATES="*.u_macro_gate.u_icg" UNIT_REGIONS="$(COMPACT_UNIT_REGIONS)" PLACE_DENSITY=0.55 PORT_ECO=1
 
 .PHONY: compact-floorplan compact-crossings compact-crossings-fail compact-trial-route compact-trial-candidates compact-place compact-cts compact-global-route \
         compact-gds compact-picture compact-floorplan-picture compact-handoff compact-check-views \

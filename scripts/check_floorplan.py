@@ -327,7 +327,9 @@ def run_checks(args):
                       f"south pins centred at {middle:.1f} um of {width:.1f} um")
     if south_pins and arrangement:
         # The opening is the south pins' span and the flow's clearance on each
-        # side, the macros' keep-out and the pin script's 2 um margin
+        # side, the macros' keep-out and the pin script's 2 um margin, with one
+        # pin pitch each side where the pins are spread, and the macros' places
+        # snapped to the site grid
         left_edges = [box[2] for box in south_boxes if box[2] <= min(south_pins)]
         right_edges = [box[0] for box in south_boxes if box[0] >= max(south_pins)]
         opening = (min(right_edges) if right_edges else die[2]) - (max(left_edges) if left_edges else die[0])
@@ -335,7 +337,7 @@ def run_checks(args):
         pitch = span / (len(south_pins) - 1) if len(south_pins) > 1 else 0.0
         clearance = keepout + 2.0
         checker.check("opening width", abs(opening - arrangement["south_opening"]) <= SITE_WIDTH
-                      and opening - span <= 2 * clearance + 2 * pitch + 0.01,
+                      and opening - span <= 2 * clearance + 2 * pitch + 2 * SITE_WIDTH,
                       f"{opening:.2f} um between the south macros (the floorplan states "
                       f"{arrangement['south_opening']:.2f}), {len(south_pins)} pins over {span:.2f} um at "
                       f"{pitch:.3f} um pitch, {clearance:.1f} um clearance each side")
