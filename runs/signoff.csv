@@ -75,6 +75,25 @@ ctu_1g1_status,setup_slack_ns,0.04293
 ctu_1g1_status,synth_cells,57168
 ctu_1g1_status,timed_endpoints,84662
 ctu_1g1_status,wire_length_um,1.08277e+06
+ctu_compact,bench_busy_end_ns,71376
+ctu_compact,bench_busy_start_ns,3504
+ctu_compact,bench_latency_cycles,296
+ctu_compact,bench_mbist_cycles,5132
+ctu_compact,bench_sweep_cycles,22602
+ctu_compact,bench_update_cycles,248
+ctu_compact,cell_area_um2,10504.2
+ctu_compact,core_area_um2,62831.6
+ctu_compact,die_area_um2,63930.4
+ctu_compact,excepted_endpoints,8
+ctu_compact,exceptions,11
+ctu_compact,hold_slack_ns,0.008294
+ctu_compact,max_delays_ns,1
+ctu_compact,period_ns,1
+ctu_compact,power_mw,125.84
+ctu_compact,setup_slack_ns,0.036676
+ctu_compact,synth_cells,54903
+ctu_compact,timed_endpoints,84742
+ctu_compact,wire_length_um,1.07987e+06
 ctu_eco,bench_busy_end_ns,71376
 ctu_eco,bench_busy_start_ns,3504
 ctu_eco,bench_latency_cycles,296
