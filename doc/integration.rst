@@ -601,12 +601,122 @@ slot at either strap pitch. As for release 3.0, the saving is the clock
 energy that the kit's macro views charge on an idle edge, so with compiler
 SRAMs expect a smaller saving and a drop nearer release 2.1's.
 
+Release 4.0
+-----------
+
+Release 4.0 is the compact part: release 3.0's RTL at 1.0 GHz on a floorplan
+of its own, for the revised slot of at most 64,561 um2 (run record
+``ctu_compact``; Coastline-CTU specification, section Release 4.0: the
+compact part). Its function, registers, cycle figures, modes, scan and
+MBIST are release 3.0's, and so are the limits and budgets at the
+boundary. Take its views from its own hand-off folder (``make
+compact-handoff``, ``build/ctu_compact/handoff/``); none of the earlier
+parts' views fits it.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 291.600 x 219.240 um (63,930.4 um2) and the core 289.440 x
+217.080 um, 1.08 um inside it on every side, with the origin at the die's
+south-west corner. The ports and the order of the pins along each edge are
+release 1.0's, so your buses keep their bit order, but every position is
+new: the input link on the west edge and the output link on the east edge
+at the same heights, 89.388 to 129.852 um, at 0.31 um pitch; the 69 south
+pins between x = 159.324 and 179.340 um at about 0.29 um pitch, with ``clk``
+among the ``scan_in`` pins. The table lists every pin of the compact part,
+written by ``make compact-pins`` from its final DEF:
+
+.. include:: pins_compact.rst
+
+The M7 reservation is release 1.0's, 32 of every 96 tracks, 2.048 um of
+every 6.144 um counted from the die's west edge, over the whole die; 48
+stripes. The supply pins are M9 straps north to south over the whole die
+every 10.8 um: 27 of VDD at x = 8.48 to 289.28 um and 27 of VSS at x = 3.08
+to 283.88 um.
+
+Views
+~~~~~
+
+======================  ==========================================================
+view                    change from release 3.0
+======================  ==========================================================
+``ctu.lef``             new outline and pin places, same pins and layers
+``ctu.v``               a new netlist, with the 20 macro clock gates and 560
+                        spare cells and ties
+``ctu_slow.lib``,       a new tree and new port arcs
+``ctu_fast.lib``
+``scan_chains.tsv``     the same 32 chain lengths, in a new order
+``macros.tsv``          new macro places: two rows of five facing pairs, the
+                        north row flush with the core's east side
+``spare_cells.tsv``     504 spares in 56 groups over the new core
+======================  ==========================================================
+
+Against the flat netlist every port arc agrees within 2.4 ps at SS and
+2.6 ps at FF.
+
+Clock
+~~~~~
+
+The clock root sits above the south opening, as before, and each macro's
+clock passes through its own gate. The macros lead the registers by about
+66 ps at SS and 41 ps at FF. Balance your tree to release 4.0's own
+insertion delay (``make compact-clock-latency``), the macros measured at
+their own clock pins behind the gates:
+
+======  =========  =======  ========  =========  ========
+corner  sinks      count    min (ps)  mean (ps)  max (ps)
+======  =========  =======  ========  =========  ========
+SS      registers  9,865    294.2     306.7      323.8
+SS      macros     20       238.6     240.3      242.7
+FF      registers  9,865    177.1     190.5      200.6
+FF      macros     20       146.6     149.1      151.8
+======  =========  =======  ========  =========  ========
+
+Power
+~~~~~
+
+The workload draws 125.8 mW at 1.0 GHz, as release 3.0. The SoC's straps
+cross the M9 pins along the die's shorter, north to south dimension; with
+Pad straps every 46 um, centre each VDD and VSS pair on y = 17.6, 63.6,
+109.6, 155.6 and 201.6 um in the block's coordinates, and at twice the
+pitch on y = 17.6, 109.6 and 201.6 um:
+
+================================  ============  ==========  ==========
+feed of each M9 pin               strap pitch   VDD drop    VSS drop
+================================  ============  ==========  ==========
+five points (sign-off)            46 um         1.69%       1.49%
+three points                      92 um         1.76%       1.76%
+================================  ============  ==========  ==========
+
+``make compact-ir-wide`` gives the second row, and ``make signoff`` fails
+if either rail is over 3%. The drop is worst at the clock root under the
+south opening, below the lowest feed points.
+
+Choosing a part by slot
+-----------------------
+
+===================================  ===========================  ===========================
+slot                                 part                         why
+===================================  ===========================  ===========================
+release 1.0's, 308.934 x 232.200 um  release 3.0 (1.0 GHz) or     the same abstract as every
+                                     3.1 (1.1 GHz), or an         part before 4.0
+                                     earlier part of the clock
+                                     you need
+the revised slot, at most 64,561     release 4.0 (1.0 GHz)        the only part whose die
+um2 (90% of release 1.0's)                                        fits; there is no 1.1 GHz
+                                                                  part for it
+===================================  ===========================  ===========================
+
+Release 4.0 has its own outline and pin places, so it does not drop into
+release 1.0's slot without moving your buses' pins, and no earlier part fits
+the revised slot.
+
 Choosing a part by strap pitch
 ------------------------------
 
-Every part fits release 1.0's slot with the same abstract. What decides
-whether a part drops into your grid is the pitch of your Pad straps over the
-block (section Power):
+Every part before release 4.0 fits release 1.0's slot with the same
+abstract. What decides whether a part drops into your grid is the pitch of
+your Pad straps over the block (section Power):
 
 ==================================  ==========  =========  ==============================
 part                                clock       46 um      92 um
@@ -615,6 +725,7 @@ releases 1.0, 1.1, 2.1 (1.0 GHz)    1.0 GHz     2.53%      2.84%
 release 3.0                         1.0 GHz     1.10%      1.47%
 grade, releases 2.0 and 2.1         1.1 GHz     2.78%      3.11%, over the 3%
 release 3.1                         1.1 GHz     1.20%      1.63%
+release 4.0, its own slot           1.0 GHz     1.69%      1.76%
 ==================================  ==========  =========  ==============================
 
 The figures are the VDD drop, which is the larger on every part. With straps

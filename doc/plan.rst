@@ -809,3 +809,132 @@ grade's limits, with a ``[frozen]`` table on ports, pins, pin order and
 outline against release 1.0's final DEF and the power goal above. The drop
 at the 92 um feed is read by ``make grade-lp-ir-wide``, a step of
 ``make signoff``, which fails over 3% on either rail.
+
+Release 4.0: the compact part
+-----------------------------
+
+Release 4.0 is the 1.0 GHz part for the SoC's revised floorplan, which gives
+each of its four Coastline-CTU blocks a die of at most 64,561 um2, 90% of
+release 1.0's 308.934 x 232.200 um (71,734.5 um2), still with a 4:3 core,
+the input link on the west edge, the output link on the east edge and the
+clock, reset, strobe, test and scan pins on the south edge. It takes release
+3.0's RTL unchanged, the macro clock gates with it, and the 1.0 GHz limits,
+and lays them out on a floorplan of its own. Ports and the order of the pins
+along each edge stay release 1.0's, so that the SoC's buses keep their bit
+order; the pin places, macro places, power grid and clock tree are new. It
+is the first floorplan since release 1.0's, which every later part kept.
+
+Outline
+~~~~~~~
+
+The slot, not the utilization, sets this outline. Release 1.0's core was
+sized at RTL freeze for 52% utilization; at 52% this netlist would need a
+306.3 x 230.0 um core, a die at 99% of release 1.0's. The compact part
+takes the largest 4:3 core that fits the slot on the grids that the rows,
+sites and upright macros need:
+
+- 0.27 um rows, 0.054 um sites, 1.08 um from die to core on every side;
+- the core's top on the 48 nm grid on which upright macros stand, so that
+  the north row is flush with it, which holds for a row count of 4 modulo 8;
+- 804 rows: a core of 289.44 x 217.08 um (exactly 4:3) and a die of
+  291.60 x 219.24 um, 63,930.4 um2, 89.1% of release 1.0's die. The next
+  row count on the grid, 812, gives a die of 65,194 um2, over the slot.
+
+What stands in it:
+
+==========================================  ==============
+item                                        um2
+==========================================  ==============
+19 macros of 16.72 x 84.00 um (256x128)     26,684.9
+1 macro of 8.36 x 42.00 um (256x32)         351.1
+standard cells after the scan swap          9,338.5
+taps and end caps                           262.2
+core                                        62,831.6
+==========================================  ==============
+
+That is 58.3% of the core, counted as release 1.0 counts it (macros, cells
+and taps over the core; release 1.0 had 52% at RTL freeze and 53.4% at
+sign-off). Spares, port buffers, the clock tree and repair come on top, and
+the run record gives the figure at sign-off. The project's floorplan check
+takes this part's own figures: the die within the slot and the next core
+over it, the utilization that the floorplan script states, and its channel
+and opening widths. Release 1.0 and every part on its outline keep 52%.
+
+Arrangement
+~~~~~~~~~~~
+
+The band between two upright macro rows is 217.08 - 2 x 84 = 49.08 um high,
+79% of release 1.0's 62.04 um, and its area falls by 25%. A vertical cut
+across it has about 3,060 horizontal tracks on M2, M4 and M6 (M6 net of the
+straps) and 2,535 after the global router's reserves, of which 1,512 on M4
+and M6, against 1,912 in release 1.0. Since the buses that cross the band
+are those of release 1.0, the floorplan is chosen by the wires that cross
+each vertical cut, counted from the macro places and the netlist's buses
+before any placement (``make compact-crossings``): the read word of each
+bank to its store's select, the write-back word to every inverse bank, the
+anchor and factor words into the lanes, the delta writes, and the output
+word to the east edge. The inverse bank select and the lanes stand where the
+worst cut is least. An arrangement is taken only if its worst cut needs at
+most 70% of the adjusted M4 and M6 tracks, about 1,060 wires. Release 1.0's
+own floorplan needs 60.3% by this count.
+
+Each candidate keeps release 1.0's facing pairs, its 18 um pin channels,
+the delta banks and weights west of the inverse banks and both south row
+ends flush with the core's sides, which leaves 28.6 um for the south pins.
+
+=========  ==============================================  ===========  ================
+candidate  arrangement                                     worst cut    taken
+=========  ==============================================  ===========  ================
+A          release 1.0's order, north row centred          76.2%        no: over the gate
+B          opening west of the inverse banks, north row    67.7%        no: routed
+           flush east: three aligned inverse columns                    worse than D
+C          B with the north row centred                    76.2%        no: over the gate
+D          release 1.0's order with the north row flush    67.7%        yes
+           east: the two eastern inverse columns aligned,
+           the opening just west of them
+=========  ==============================================  ===========  ================
+
+Where the columns of the two rows line up, four inverse banks share one pin
+channel column, and their reads reach a select beside it without crossing
+the band. In B and D the worst cut then carries five banks' reads (640
+wires), the write-back, anchor and factor words, 1,024 wires in all; in A
+and C, whose columns stand 8 um apart, seven banks' reads and the
+write-back and output words, 1,152 wires. The plan's alternatives of turned
+macros or three groups were not needed, since two candidates of two upright
+rows pass. The north row of B and D has 16.2 um of free core at its west
+end.
+
+A trial placement and global route of each candidate, before the clock tree
+(``make compact-trial-candidates``), showed no gcell edge short of physical
+tracks on any of them. B's full layout closed timing, but its global route
+ended with 297 edges over the adjusted capacity after repair; D's with 16.
+The run record gives every count and trial. Moving the weights W out of the
+south row would widen the pin opening by 26.4 um, but no row has room for
+it with a pin channel (the north row has 16.2 um free), so the south pins
+stand at about 0.29 um pitch in 20.6 um, and the west and east links at
+0.31 um pitch over 41.1 um facing the band.
+
+Grid, feed and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 1.0's scheme fitted to the outline: M1 and M2
+rails, M5 and M6 straps, M8 and M9 straps with the supply pins on M9, M6
+straps only over the rows, and the M7 reservation of 32 of every 96 tracks
+counted from the die's west edge. The SoC's straps cross the M9 pins along
+the die's shorter, north to south dimension: sign-off feeds each pin at five
+points 46 um apart about the die's middle (17.62 to 201.62 um), and ``make
+compact-ir-wide`` at three points 92 um apart. Both must stay within 3% on
+each rail.
+
+Layout
+~~~~~~
+
+The flow is release 3.0's with its 50 ps macro clock lead, spare groups and
+macro clock gates. Two settings are the compact part's own: the memory BIST
+controller is held in a 12 um box in the middle of the band during global
+placement, since its collar select drives all 20 collars, and the
+placement density is 0.55. Release 4.0 is signed off by
+``signoff/ctu_compact.toml``, which includes the 1.0 GHz limits and the
+shared settings with the compact die's feed points, freezes ports and pin
+order against release 1.0's final DEF, and sets goals on the die area
+(64,561 um2) and on power (129.9 mW, release 3.0's derived goal).
