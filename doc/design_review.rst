@@ -14,7 +14,11 @@ reproduced in the bench. R29 to R34 come from a reading of release 3.0's
 plan against the released RTL, constraints, clock tree stage and the kit's
 Liberty, before its RTL was written. R35 to R38 come from recomputing release
 3.1's budgets against release 3.0's and the grade's records before its
-layout. The last column
+layout. R39 to R43 come from recomputing release 4.0's budgets (die and
+core on the row and macro grid, row widths, openings and pitches,
+utilization, the middle band's track supply against the buses that cross
+it, IR, macro margins, the M7 reservation and run times) from the kit's
+macro views and the project's records before its floorplan. The last column
 names the test or run that shows the fix. Sign-off figures come from the
 run ``ctu_signoff`` in the run records.
 
@@ -368,3 +372,62 @@ run ``ctu_signoff`` in the run records.
        3.0's, not nearer 3.0's as the reading expected.
      - ``make grade-lp-clock-latency`` and ``make grade-lp-check-views``;
        run ``ctu_1g1_lp``
+   * - R39
+     - Release 4.0's band between two upright macro rows is 49.1 um high,
+       79% of release 1.0's, so the same buses load each of its horizontal
+       tracks 1.26 times as much; at the worst cut of release 1.0's order,
+       seven inverse banks' reads with the write-back and output words take
+       76.2% of the adjusted M4 and M6 tracks.
+     - serious
+     - Each candidate arrangement is counted cut by cut before any placement,
+       and only one at 70% or less is taken, then placed and global routed
+       as a trial. D, release 1.0's order with the north row flush east so
+       that the two eastern inverse columns line up and the pin opening
+       stands beside them, needs 67.7%. The global route of the layout ends
+       with 16 edges one track over the adjusted capacity, none short of
+       tracks, against release 3.0's 2; this is pending row
+       ``global_route_overflow_compact``.
+     - ``make compact-crossings`` (and ``compact-crossings-fail``), ``make
+       compact-trial-candidates``: no edge short of physical tracks on any
+       candidate, 8 edges over the adjusted capacity on D; global route of
+       run ``ctu_compact``
+   * - R40
+     - The specification's 52% starting utilization would need a die at 99%
+       of release 1.0's, and the floorplan check holds 52% within 0.5%, so it
+       fails any compact placement.
+     - serious
+     - The slot sets the outline: the largest 4:3 core on the row, site and
+       macro grids whose die fits it, 289.44 x 217.08 um in a 291.60 x
+       219.24 um die. Its utilization is stated as measured, 58.3% after the
+       scan swap with taps, and the floorplan check takes the part's own
+       figures while release 1.0's keep theirs.
+     - ``make compact-check-floorplan`` on the placed layout, and its bad
+       cases ``die_over_slot`` and ``opening_widened``, which it fails
+   * - R41
+     - The plan gave the south row 252.8 um and the band's loss of area as
+       24%.
+     - minor
+     - The south row needs 260.8 um plus its opening, and the band loses
+       25%; both are fixed in the plan.
+     - the floorplan script's places on the compact outline: a 28.6 um
+       opening with both row ends flush
+   * - R42
+     - With both south row ends flush the opening is at most 28.6 um, so the
+       69 south pins stand at about 0.29 um pitch, and the links cannot keep
+       release 1.0's 53.2 um span in a 49.1 um band.
+     - minor
+     - The opening is the pins' span with the flow's clearance on each side,
+       and the links span 41.1 um at 0.31 um pitch facing the band. Moving
+       the weights out of the south row would give 26.4 um more, but no row
+       has room for them with a pin channel, so they stay.
+     - ``make compact-check-floorplan`` (item opening width: 28.64 um, 69
+       pins at 0.294 um pitch) and the pin table ``doc/pins_compact.rst``
+   * - R43
+     - The compact placement and its checks would add about 110 s to landing
+       checks that already take 1,168 s alone.
+     - minor
+     - The compact placement replaces release 3.0's in the landing checks;
+       ``make signoff`` still builds release 3.0 from the same RTL and
+       synthesis at 1.0 ns.
+     - the landing checks' time alone in the release record
+       (``runs/release_4_0.rst``)
