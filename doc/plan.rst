@@ -930,10 +930,13 @@ Layout
 ~~~~~~
 
 The flow is release 3.0's with its 50 ps macro clock lead, spare groups and
-macro clock gates. Two settings are the compact part's own: the memory BIST
-controller is held in a 12 um box in the middle of the band during global
-placement, since its collar select drives all 20 collars, and the
-placement density is 0.55. Release 4.0 is signed off by
+macro clock gates. Three settings are the compact part's own: the memory
+BIST controller is held in a 12 um box in the middle of the band during
+global placement, since its collar select drives all 20 collars; the
+placement density is 0.55; and a scripted ECO on the routed layout gives
+each output port buffer over the slew limit a BUFx4, since the port buffers
+are kept from repair and some of the streamer's registers stand far from
+their pins. Release 4.0 is signed off by
 ``signoff/ctu_compact.toml``, which includes the 1.0 GHz limits and the
 shared settings with the compact die's feed points, freezes ports and pin
 order against release 1.0's final DEF, and sets goals on the die area

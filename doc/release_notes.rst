@@ -1,13 +1,15 @@
 Coastline-CTU release notes
 ===========================
 
-Every release of Coastline-CTU takes the same slot in the SoC, with release
-1.0's outline, pins, pin order and macro places. Release 1.0 was laid out
+Every release of Coastline-CTU up to 3.1 takes the same slot in the SoC, with
+release 1.0's outline, pins, pin order and macro places; release 4.0 takes
+the SoC's revised, smaller slot with a floorplan of its own and release
+1.0's ports and pin order. Release 1.0 was laid out
 from the RTL at 1.0 GHz. Each later release either changes a routed layout by
 an ECO or lays the block out again, and release 2.0 added a second part for
 the slot, the 1.1 GHz grade. The commit of each release below is the one
 whose fresh clone its release run built and signed off. You find the targets
-of the current parts, releases 3.0 and 3.1, in the README.
+of the current parts, releases 3.0, 3.1 and 4.0, in the README.
 
 =======  ========  ==============================================  ===============  ===============
 release  clock     change                                          release run      commit
@@ -23,6 +25,8 @@ release  clock     change                                          release run  
 3.0      1.0 GHz   each macro's clock gated by its enable, laid    ``release_3_0``  ``3ce08bd``
                    out again with spare cells
 3.1      1.1 GHz   release 3.0's RTL laid out again at 909 ps      ``release_3_1``  ``6024f1a``
+4.0      1.0 GHz   release 3.0's RTL on a new floorplan in the     ``release_4_0``  ``f091478``
+                   SoC's smaller slot, 89.1% of release 1.0's die
 =======  ========  ==============================================  ===============  ===============
 
 Release 1.0
@@ -508,6 +512,42 @@ of releases 1.0 to 3.0, built release 3.1 to the DEF of its record
 every own check, hand-off folder and view check, in 10,887 s (run
 ``release_3_1``).
 
+Release 4.0
+-----------
+
+Release 4.0 is the compact part for the SoC's revised floorplan, which gives
+each Coastline-CTU block at most 64,561 um2, 90% of release 1.0's die
+(Coastline-CTU specification, section Release 4.0: the compact part; run
+record ``ctu_compact``). It is release 3.0's RTL, with the macro clock gates,
+at 1.0 GHz under the locked 1.0 GHz limits, on the first new floorplan since
+release 1.0: a 291.60 x 219.24 um die (63,930.4 um2, 89.1%), the largest 4:3
+core on the row and macro grids that fits the slot. The slot, not a
+utilization, sets the outline, and the floorplan states its measured 58.3%.
+
+The middle band between the macro rows is 79% of release 1.0's height, so
+the arrangement was chosen by counting the wires across each vertical cut of
+the band for four candidates before any placement. Release 1.0's order needs
+76.2% of the adjusted M4 and M6 tracks at its worst cut; with the north row
+flush east, two inverse columns of four banks line up and the worst cut
+needs 67.7%, within the 70% asked. Of the two arrangements that pass, the one
+with the pin opening beside the aligned columns (D) routed far better than
+the one with the opening west of the inverse banks (B). The memory BIST
+controller is held in a small box in the middle of the band, and a scripted
+ECO on the routed layout gives the output port buffers over the slew limit a
+stronger buffer. Ports and pin order are release 1.0's, with new pin places:
+the links at 0.31 um pitch facing the band, the south pins at 0.29 um pitch.
+The pin table and the feed points for the SoC are in the integration notes
+(section Release 4.0).
+
+``signoff run signoff/ctu_compact.toml`` gives **SIGNOFF PASS** with the die
+goal (63,930.4 um2 against 64,561) and the power goal (125.84 mW against
+129.9 mW), setup +36.7 ps at SS and hold +8.3 ps at FF, and every own check
+passes. The static drop is 1.69% (VDD) and 1.49% (VSS) with the SoC's straps
+every 46 um and 1.76% on each rail at 92 um. Its global route ends with 16
+edges over the adjusted capacity, listed as
+``global_route_overflow_compact``. ``runs/release_4_0.rst`` gives the release
+run.
+
 Open rows and known limits
 --------------------------
 
@@ -533,6 +573,13 @@ them:
 - Release 3.0's global route ends with no overflow after repair, but the
   incremental global route of its repair on extracted wires ends with 2 such
   edges, with free tracks. Detailed routing is clean (run ``ctu_lp``).
+- Release 3.1's first route and the incremental route of its repair each end
+  with 7 such edges, with free tracks, and detailed routing is clean (run
+  ``ctu_1g1_lp``).
+- Release 4.0's first route and the incremental route of its repair each end
+  with 16 such edges, most across the middle band west of the aligned inverse
+  columns, with free tracks, and detailed routing is clean (run
+  ``ctu_compact``).
 
 Known limits
 ~~~~~~~~~~~~
@@ -746,6 +793,12 @@ the earlier releases with these:
        ``make lp-clock-latency``
      - release 3.0's view check, the gates' delay, slew and hold at each
        corner, and the insertion delay
+   * - ``make compact-crossings``, ``make compact-trial-candidates``
+     - release 4.0's crossing counts of every candidate arrangement, and
+       their trial placements and global routes with the congestion maps
+   * - ``make compact-gds``, ``make compact-signoff``
+     - release 4.0's layout under ``build/ctu_compact/``, and its sign-off
+       with every own check, hand-off, view check and the 92 um drop
    * - ``make formal``
      - the formal check of the inverse store path
    * - ``make equivalence-points``
@@ -759,5 +812,7 @@ proof), ``handoff_views`` (the view check), ``integration`` (clock latency
 and IR drop for the SoC), ``eco_reset`` (the ECO of 1.1), ``ctu_1g1`` and
 ``ctu_1g1_paths`` (the 1.1 GHz grade and its worst paths), ``status_fix``,
 ``ctu_status`` and ``ctu_1g1_status`` (release 2.1's fix and its two ECOs),
-``ctu_lp`` (release 3.0) and the release runs ``release_1_0``,
-``release_1_1``, ``release_2_0``, ``release_2_1`` and ``release_3_0``.
+``ctu_lp`` (release 3.0), ``ctu_1g1_lp`` (release 3.1), ``ctu_compact``
+(release 4.0) and the release runs ``release_1_0``, ``release_1_1``,
+``release_2_0``, ``release_2_1``, ``release_3_0``, ``release_3_1`` and
+``release_4_0``.

@@ -178,7 +178,9 @@ one buffer before its flop. The ``port_eco`` stage gave the 11 output port
 buffers over 288 ps (the limit less the 10% margin) a BUFx4, legalized them
 with every other cell held, and routed their nets alone: 0 routing faults,
 the worst port buffer at 281.9 ps by the flow's extraction, setup +30.7 ps
-and hold +10.8 ps.
+and hold +10.8 ps. Run by hand on the same routed layout with a BUFx2 as
+the "stronger" buffer, the stage fails as it must: ``output11366 on
+out_data[13] still 335.8 ps over 320.0 ps``.
 
 Sign-off
 --------

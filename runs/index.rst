@@ -49,6 +49,11 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_1g1_lp`` (first)      clock tree       9.3 ps      0           14.7 ps    --        not routed  37,836
 ``ctu_1g1_lp``              sign-off, PASS   46.0 ps     0           10.9 ps    7         0           38,308
 ``release_3_1``             release, PASS    46.0 ps     0           10.9 ps    7         0           38,308
+``ctu_compact`` (B)         sign-off         45.0 ps     0           14.6 ps    297       0           --
+``ctu_compact`` (D, 0.6)    global route     32.1 ps     0           --         32        --          --
+``ctu_compact`` (first)     sign-off         36.7 ps     0           8.3 ps     16        0           37,802
+``ctu_compact``             sign-off, PASS   36.7 ps     0           8.3 ps     16        0           37,802
+``release_4_0``             release, PASS    36.7 ps     0           8.3 ps     16        0           37,802
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -78,7 +83,14 @@ The ``ctu_1g1_lp`` rows are release 3.1, the 1.1 GHz grade with gated macro
 clocks: a first clock tree stage whose macro inputs kept 19.6 ps in ``func``,
 judged there, and the signed-off layout, whose repair worked the macro inputs
 to 50 ps. ``release_3_1`` is its release run, beside which every earlier
-layout was rebuilt to its recorded DEF and signed off again.
+layout was rebuilt to its recorded DEF and signed off again. The
+``ctu_compact`` rows are release 4.0, the compact part on its own floorplan:
+arrangement B, whose sign-off passed every check but the record while its
+global route ended with 297 edges over the adjusted capacity; arrangement D
+at a placement density of 0.6, judged at global route; D at 0.55, whose
+first sign-off failed the slew limit on two output port buffers; and the
+signed-off layout with the port buffer ECO. Their area is that of global
+routing, and ``release_4_0`` is the release run.
 
 Records of checks that stand beside the runs:
 
@@ -102,4 +114,6 @@ record                   what it holds
                          on next
 ``status_fix``           release 2.1's STATUS faults, the bench steps that fail on the
                          1.1 RTL, the RTL change and its mutants
+``ctu_compact``          release 4.0's candidate arrangements, crossing counts and trial
+                         routes, the layouts tried, and its sign-off
 =======================  ==============================================================
