@@ -430,4 +430,4 @@ run ``ctu_signoff`` in the run records.
        ``make signoff`` still builds release 3.0 from the same RTL and
        synthesis at 1.0 ns.
      - the landing checks' time alone in the release record
-       (``runs/release_4_0.rst``)
+       (``runs/release_4_0.rst``): 31 passed in 1,024 s
