@@ -207,3 +207,27 @@ compact-feed:
 	    --out signoff/ctu_compact_feed.toml
 
 .PHONY: compact-feed
+
+# Reach of the output ports on the signed-off layout and on the database
+# before the port buffer ECO: where each output register stands, what its
+# data input reads one and two registers back, the port nets' routed length,
+# and the hand-off views' clock-to-output at 2.88 fF outside load beside it.
+# It reads the layout and writes tables only.
+
+COMPACT_REACH := $(COMPACT_BUILD)/port_reach
+
+compact-port-reach:
+	@mkdir -p $(COMPACT_REACH)
+	@for stage in eco final; do \
+	    env CORNERS=slow INPUT_DB=$(COMPACT_BUILD)/$$stage/ctu.odb \
+	        REACH_OUT=$(COMPACT_REACH)/reach_$$stage.tsv \
+	        $(PNR) flow/port_reach.tcl > $(COMPACT_REACH)/reach_$$stage.log 2>&1 \
+	        || { echo "port reach on $$stage failed, see $(COMPACT_REACH)/reach_$$stage.log"; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	    python3 scripts/port_arcs.py --liberty $(COMPACT_BUILD)/handoff/ctu_$$corner.lib \
+	        --reach $(COMPACT_REACH)/reach_final.tsv --load 2.88 --match '^out_' \
+	        --out $(COMPACT_REACH)/arcs_$$corner.tsv || exit 1; \
+	done
+
+.PHONY: compact-port-reach

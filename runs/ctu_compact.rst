@@ -182,6 +182,99 @@ and hold +10.8 ps. Run by hand on the same routed layout with a BUFx2 as
 the "stronger" buffer, the stage fails as it must: ``output11366 on
 out_data[13] still 335.8 ps over 320.0 ps``.
 
+What holds the far output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from the signed-off layout (final DEF ``1f3371db...``), from the
+database that the port buffer ECO started from (the ``eco`` stage, DEF
+``0fb43520...``) and from the hand-off views, by ``make
+compact-port-reach`` (``flow/port_reach.tcl`` and
+``scripts/port_arcs.py``); no layout was built for it. Its tables stand in
+``build/ctu_compact/port_reach/``.
+
+The streamer's output register of each bit, ``u_out_stream.out_word[b]``,
+reads the bit's eight FIFO entries ``u_out_stream.entry[0..7][b]`` through
+a multiplexer that the streamer's 16 control registers select (the read
+pointer ``head_base``, ``out_valid``, ``offered_update``,
+``offered_response``, ``valid_seen``, ``packet_open_seen`` and the rest),
+together with the configuration's ``resp_valid``. Each entry reads one lane
+result register ``u_lane_array.result[k][b]`` (several for bits 64 to 95),
+enabled by the write pointer and the sequencer's credits. The control
+stands at x = 111 to 119 um, beside what it exchanges with at the west end:
+
+================================  ===================
+registers                         mean place (x, y)
+================================  ===================
+``u_out_stream.head_base``        112, 99 um
+``u_out_stream.write_pointer``    116, 104 um
+``u_config.resp_valid``           98, 92 um
+``u_sequencer.credits``           99, 90 um
+``u_ingress.cfg_rd_valid``        95, 90 um
+================================  ===================
+
+Each bit's eight entries and its output register stand together, either
+at the east pin or beside the control, and the pin pulls on them with one
+net only. Of the 96 data bits that read a single lane result register, the
+63 whose register stands east of x = 200 um all stand at their pins; of
+the 33 whose register stands west of it (x = 100 to 191 um), 19 went west
+to the control and 14 to the pins. ``out_first``, ``out_last`` and
+``out_valid``, which read only the control and the entries, stand with the
+control. So 22 of the 131 output ports of the streamer have their register
+129 to 193 um from the pin, 76 within 10 um, and 33 between. For 21 of the
+22 the port buffer stands 10 to 64 um from the register, so that the port
+net carries the rest of the distance (78 to 172 um); ``out_valid``'s buffer
+stands at the pin, and four repair buffers carry the 181 um before it.
+
+The 11 ports of the ECO, with the register, the mean of its entries, its
+lane result register and the buffer as (x, y) in um, the distance from the
+register to the pin, the port net's routed length before and after the
+ECO, and the routed wire from the register to the buffer, in um, and two
+reference ports:
+
+==============  =========  ======  ========  ========  ========  ============  =========
+port            register   to pin  entries   lane      buffer    port net,     register
+                                             result              before,       to buffer
+                                                                 after
+==============  =========  ======  ========  ========  ========  ============  =========
+out_data[8]     111, 97    185.2   109, 99   101, 64   132, 94   172.0, 171.9  23.9
+out_data[29]    119, 100   173.0   109, 93   161, 44   130, 99   171.6, 171.5  10.2
+out_data[31]    111, 93    187.4   115, 95   168, 44   137, 100  163.4, 163.5  31.2
+out_data[13]    110, 102   188.5   109, 104  101, 61   145, 95   157.3, 157.3  41.3
+out_data[26]    110, 98    181.9   107, 91   163, 42   134, 99   170.0, 169.9  23.1
+out_data[30]    110, 93    188.4   108, 91   162, 43   141, 100  160.2, 160.2  36.7
+out_first       110, 92    183.9   110, 100  --        150, 90   154.0, 153.9  41.1
+out_data[9]     110, 101   188.7   108, 103  110, 88   146, 94   155.2, 155.1  41.8
+out_data[46]    175, 80    141.2   158, 84   101, 75   181, 88   140.3, 140.5  29.3
+out_data[17]    111, 94    182.2   111, 94   161, 56   159, 96   143.6, 143.6  48.7
+out_last        111, 102   193.0   111, 102  --        162, 90   140.1, 139.8  62.7
+out_valid       113, 97    185.0   --        --        282, 90   9.2, 9.2      181.0
+out_data[0]     289, 90    3.0     283, 91   223, 95   290, 90   1.7, 1.7      3.3
+==============  =========  ======  ========  ========  ========  ============  =========
+
+The ECO changed the port nets by at most 0.3 um: it widened the buffers in
+place and routed the same nets again.
+
+The hand-off views carry that wire. Each output's capacitance in a view is
+the capacitance of its port net inside the block, 33.71 fF for
+``out_data[8]`` against 0.16 fF for ``out_data[0]``, and the load axis of
+its arcs from the clock starts there. At 2.88 fF of outside load and the
+tables' first clock slew, the worst arc of ``out_data[8]`` gives 565.3 ps
+at SS and 354.7 ps at FF, against 434.1 and 251.3 ps for ``out_data[0]``,
+whose register stands 3 um from its pin. Over the 22 far ports the arcs
+give 545.6 to 594.4 ps at SS (305.6 to 354.7 ps at FF), against 429.8 to
+452.6 ps (249.6 to 260.1 ps) for the 76 within 10 um. Sign-off's output
+setup slack in ``func`` at SS, against the 500 ps output budget, is 120.4
+to 165.5 ps for the 22 and 263.6 to 286.9 ps for the 76
+(``timing/func/SS/sta.tsv`` of the ``--release`` run).
+
+A later layout of the part could remove the cause: the control's place at
+the west end, and lane result registers west of the middle. Keeping the 16
+control registers in a small box at the east pins, or the lane result
+registers east of x = 200 um, would leave each column one place to go.
+Neither was tried. Runs 11 and 12 boxed the whole streamer (50 um) and the
+130 output registers (8 um) instead, and their global routes ended with 56
+and 199 edges after repair. The README's limits list it.
+
 Sign-off
 --------
 

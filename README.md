@@ -97,7 +97,7 @@ These limits of what was checked apply to release 3.0, 3.1 or 4.0, or the grade:
 - The macro gates' test enable is tied low, an exception to the specification's rule for clock gates (section Clock gating).
 - Release 4.0's crossing count places the bank select and lanes where its worst cut is least; the placer put most lanes west of the select column, and the trial routes ranked the candidates coarsely (6 to 34 edges for B with and without one small box).
 - Release 4.0's drop is worst at the clock root under the south opening, below the lowest feed points (1.69% at 46 um, 1.76% at 92 um), and its power (125.84 mW) did not fall below release 3.0's.
-- Release 4.0's output port buffers over the slew limit were given BUFx4 by the port buffer ECO (11 of 164), since the streamer's registers of some bits stand up to 160 um from their pins.
+- Release 4.0's output port buffers over the slew limit were given BUFx4 by the port buffer ECO (11 of 164). 22 of the streamer's 131 output registers stand 129 to 193 um from their pins, beside the streamer's control at the west end, and port nets run up to 172 um. Their view arcs give 545.6 to 594.4 ps clock-to-output at SS, against 429.8 to 452.6 ps for the 76 registers within 10 um of their pins, and their output slack is 120.4 to 165.5 ps, against 263.6 to 286.9 ps (`make compact-port-reach` on `ctu_compact`; run record, section What holds the far output registers). A later layout could keep the 16 control registers at the east pins, or the lane result registers east of x = 200 um; neither was tried.
 
 Using it
 --------
@@ -117,6 +117,7 @@ lives in `tools/`.
 | `make lp-signoff`, `make grade-lp-signoff`, `make compact-signoff` | the part's layout to GDS, its sign-off and own checks, with hand-off and view check |
 | `make lp-paths`, `make grade-lp-paths`, `make compact-paths` | the worst paths of the signed-off layout |
 | `make lp-handoff`, `make grade-lp-handoff`, `make compact-handoff` | the part's hand-off folder, with `spare_cells.tsv` |
+| `make compact-port-reach` | release 4.0's output ports: where each output register stands and what holds it there, the port nets before and after the port buffer ECO, and the views' clock-to-output |
 | `make grade-lp-ir-wide`, `make compact-ir-wide` | release 3.1's or 4.0's IR drop with the SoC's straps every 92 um, which fails over 3% |
 | `make grade-lp-ce-duty` | each macro's enable cycles at 909 ps and the power left with gated macro clocks |
 
