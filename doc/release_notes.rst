@@ -545,8 +545,18 @@ goal (63,930.4 um2 against 64,561) and the power goal (125.84 mW against
 passes. The static drop is 1.69% (VDD) and 1.49% (VSS) with the SoC's straps
 every 46 um and 1.76% on each rail at 92 um. Its global route ends with 16
 edges over the adjusted capacity, listed as
-``global_route_overflow_compact``. ``runs/release_4_0.rst`` gives the release
-run.
+``global_route_overflow_compact``.
+
+The release run (``runs/release_4_0.rst``) is one uninterrupted ``make
+signoff`` on a fresh clone of commit ``956249a``: exit 0 in 11,453 s, at
+most 29.7 GB resident for the whole run, SIGNOFF PASS on all eight layouts
+with every own check and bad case, and every final DEF equal to its record.
+It supersedes the composite first release run on ``f091478``, kept below it
+in the record as history. The output registers that the port buffer ECO
+serves are read in the run record (section What holds the far output
+registers): 22 of the streamer's 131 stand 129 to 193 um from their pins,
+beside the streamer's control at the west end, and the views' clock-to-output
+carries their wire.
 
 Open rows and known limits
 --------------------------

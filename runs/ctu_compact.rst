@@ -190,7 +190,8 @@ database that the port buffer ECO started from (the ``eco`` stage, DEF
 ``0fb43520...``) and from the hand-off views, by ``make
 compact-port-reach`` (``flow/port_reach.tcl`` and
 ``scripts/port_arcs.py``); no layout was built for it. Its tables stand in
-``build/ctu_compact/port_reach/``.
+``build/ctu_compact/port_reach/``, and were the same to the byte on the
+database of the release run ``release_4_0``.
 
 The streamer's output register of each bit, ``u_out_stream.out_word[b]``,
 reads the bit's eight FIFO entries ``u_out_stream.entry[0..7][b]`` through
@@ -265,7 +266,8 @@ give 545.6 to 594.4 ps at SS (305.6 to 354.7 ps at FF), against 429.8 to
 452.6 ps (249.6 to 260.1 ps) for the 76 within 10 um. Sign-off's output
 setup slack in ``func`` at SS, against the 500 ps output budget, is 120.4
 to 165.5 ps for the 22 and 263.6 to 286.9 ps for the 76
-(``timing/func/SS/sta.tsv`` of the ``--release`` run).
+(``timing/func/SS/sta.tsv`` of release 4.0's sign-off in the release run
+``release_4_0``, the same as in the ``--release`` run).
 
 A later layout of the part could remove the cause: the control's place at
 the west end, and lane result registers west of the middle. Keeping the 16

@@ -90,7 +90,9 @@ global route ended with 297 edges over the adjusted capacity; arrangement D
 at a placement density of 0.6, judged at global route; D at 0.55, whose
 first sign-off failed the slew limit on two output port buffers; and the
 signed-off layout with the port buffer ECO. Their area is that of global
-routing, and ``release_4_0`` is the release run.
+routing, and ``release_4_0`` is the release run: one uninterrupted ``make
+signoff`` of all eight layouts on a fresh clone of ``956249a``, which
+supersedes the composite first run on ``f091478``.
 
 Records of checks that stand beside the runs:
 

@@ -36,10 +36,10 @@ and rebuilt every earlier layout, on a fresh clone of commit `6024f1a`.
 Release 4.0's come from the sign-off of its layout, built with the flow of
 commit `f091478` and recorded as the rows `ctu_compact` at commit `7da068a`
 (run `ctu_compact`); its limits are release 1.0's 1.0 GHz limits, with goals
-on the die area and power. The release run `release_4_0` rebuilt all eight
-layouts to their recorded DEFs on a fresh clone of commit `f091478` and gave
-SIGNOFF PASS on each, with release 1.0's sign-off run again and release 4.0
-built beside the run, as its record says. The 1.1 GHz grade's limits are release 1.1's with the clock at 909 ps, the link
+on the die area and power. The release run `release_4_0`, one uninterrupted
+`make signoff` on a fresh clone of commit `956249a`, rebuilt all eight
+layouts to their recorded DEFs and gave SIGNOFF PASS on each, with every own
+check and bad case, in 11,453 s and at most 29.7 GB for the whole run. The 1.1 GHz grade's limits are release 1.1's with the clock at 909 ps, the link
 budgets in ps and the macro power scaled with the clock.
 
 | target | limit | 3.0, 1.0 GHz | run, commit | 3.1, 1.1 GHz | run, commit | 4.0, compact, 1.0 GHz | run, commit |
