@@ -224,7 +224,13 @@ this machine, as the plan expected; release 3.1's run of seven took
 Landing checks
 --------------
 
-The landing checks (``.ci/run`` with an empty home) passed on a fresh clone
+After the single release run ended, the landing checks (``.ci/run`` with an
+empty home) passed alone on a fresh clone of ``751213d``: 31 passed, 0
+failed, in 1,310 s (``compact-place`` 58 s, ``compact-crossings`` 6 s,
+``compact-trial-route`` 9 s, ``compact-floorplan`` 16 s). Commits after
+``751213d`` change this record alone.
+
+Before it, the landing checks passed on a fresh clone
 of ``9629ee3`` beside the release runs: 31 passed, 0 failed, in 1,722 s, and
 on a fresh clone of ``1bd5c4a`` alone: 31 passed, 0 failed, in 1,024 s,
 against release 3.1's 1,168 s. Release 4.0's placement replaces release
@@ -232,5 +238,4 @@ against release 3.1's 1,168 s. Release 4.0's placement replaces release
 at 1.0 ns, and adds on that placement the crossing counts with their bad
 case (``compact-crossings``, 6 s), the trial route (``compact-trial-route``,
 9 s) and the floorplan check with its own bad cases (``compact-floorplan``,
-15 s). Release 3.0's placement stays in ``make signoff``. Commits after
-``1bd5c4a`` change this record and the README alone.
+15 s). Release 3.0's placement stays in ``make signoff``.
