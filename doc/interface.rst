@@ -16,7 +16,7 @@ Ports
 port           dir   width edge  timing in ``func`` and ``mbist``
 ============== ===== ===== ===== ===================================================
 ``clk``        in    1     south 1.0 GHz; 100 MHz in ``scan_shift``
-``rst_n``      in    1     south asynchronous, active low, at least 4 cycles
+``rst_n``      in    1     south asynchronous, active low, at least 2 cycles
 ``in_valid``   in    1     west  400 ps input delay
 ``in_first``   in    1     west  400 ps input delay
 ``in_last``    in    1     west  400 ps input delay
@@ -116,6 +116,7 @@ exceptions. An anchor has already written its tiles by the time a wrong
 length shows, so its sub-band's anchored bit stays clear until a good anchor
 arrives. A delta's factor words are written but the delta is never queued. A
 malformed delta for an unanchored sub-band counts in ``BAD_PACKETS`` only.
+A malformed read gets no response.
 
 A word with ``in_first`` always starts a new packet, and the packet it cut
 short is malformed. Words that arrive outside a packet (without ``in_first``
@@ -147,24 +148,31 @@ address name                 kind fields
                                   saturating
 0x05    ``MBIST_FAIL``       RO   [19:0] one bit a macro, 1 = failed the last MBIST run
 0x06    ``SYMBOLS``          RO   [15:0] ``sym_strobe`` pulses since reset, wrapping
-0x07    ``MBIST_CYCLES``     RO   [15:0] cycles of the last MBIST run, from start to done
+0x07    ``MBIST_CYCLES``     RO   [15:0] cycles of the last MBIST run, from the run's
+                                  start, after any wait for an idle engine, to
+                                  ``mbist_done``
 ======= ==================== ==== ===========================================================
 
-A ``CONTROL`` write that sets ``mbist_start`` is taken by the configuration
-registers one cycle after its packet's header. The run then waits until the
-engine is idle and no anchor or delta is being written, and starts. From the
-cycle after that write is taken until the run ends, ``STATUS`` shows
-``mbist_busy`` 1 and ``mbist_done`` 0, also while the run waits to start. A
-read behind the start write therefore never shows the previous run as done.
-``mbist_done`` is set when the run ends. ``MBIST_FAIL``, ``mbist_fail`` and
-``MBIST_CYCLES`` keep the previous run's values until the run starts, and
-are cleared then. Read them only once ``mbist_done`` is 1. With the engine
-idle the run starts a few cycles after the write is taken, so whether a read
-close behind the write returns the old or the cleared values is left open.
-``MBIST_CYCLES`` counts while a run is busy and holds its count after the run
-ends. A ``CONTROL`` write that sets ``mbist_start`` while MBIST is waiting to
-start or running is ignored. Where a ``clear`` and a count meet in one cycle,
-the clear wins.
+The configuration registers take configuration packets in link order. A packet
+can wait behind earlier reads whose responses the output has not yet taken. A
+write acts when it is taken. A run that a ``CONTROL`` write with
+``mbist_start`` requests waits until the engine is idle and no anchor or delta
+is being written, and starts. From the cycle after that write is taken until
+the run ends, ``STATUS`` shows ``mbist_busy`` 1 and ``mbist_done`` 0, also
+while the run waits to start. A read behind the start write therefore never
+shows the previous run as done. ``mbist_done`` is set when the run ends.
+``MBIST_FAIL``, ``mbist_fail`` and ``MBIST_CYCLES`` keep the previous run's
+values until the run starts, and are cleared then. Read them only once
+``mbist_done`` is 1. With the engine idle the run starts a few cycles after
+the write is taken, so whether a read close behind the write returns the old
+or the cleared values is left open. ``MBIST_CYCLES`` counts from the run's
+start, after any wait for an idle engine, to ``mbist_done``, and holds its
+count after the run ends. A ``CONTROL`` write that sets ``mbist_start`` while
+MBIST is waiting to start or running is ignored. Where a ``clear`` and a count
+meet in one cycle, the clear wins. A read returns the registers as they stand
+when it is taken, with the counts of every packet ahead of it on the link. A
+clear clears the counts of the packets ahead of it and an overrun raised until
+it is taken.
 
 ``engine_busy`` is 1 from the cycle after the last word of an accepted delta
 is taken until its update's write-back ends, and while any other update is
@@ -211,8 +219,10 @@ strobe with slots pending                 the half flips, ``STATUS.overrun`` is 
 reset against a transfer                  see the specification's section Reset: a word moved before the
                                           reset reaches the logic is lost with the packet it belongs to
 MBIST start against traffic               the start waits until the engine is idle; all anchored bits clear
-traffic during MBIST                      configuration packets are taken; an anchor or delta header waits
-                                          at the ingress until MBIST is done, and everything behind it waits
+traffic during MBIST                      configuration packets are taken; from the cycle after the start
+                                          write is taken, also while the run waits to start, an anchor or
+                                          delta header waits at the ingress until MBIST is done, and
+                                          everything behind it waits
 weights macro, ingress against loader     the loader wins; the ingress holds its word for a cycle
 ========================================= ==================================================================
 

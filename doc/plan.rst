@@ -75,7 +75,8 @@ floor((x + 2^(s-1)) / 2^s), an arithmetic right shift after adding half an
 LSB (round half up). satN(x) clamps x to [-2^(N-1), 2^(N-1) - 1]. Real and
 imaginary parts are rounded and saturated separately. A complex product
 (a + jb)(c + jd) is (ac - bd) + j(ad + bc), exact in integers, and conj(c + jd)
-is c - jd.
+is c - jd, exact, so the conjugate of -32768 is +32768; only the diagonal
+fix-up negates in 16 bits.
 
 Every sum below is exact in 40 bits: a product of two 16-bit entries is at
 most 2^31 in magnitude, a sum of 16 such terms at most 2^35, and the weight
@@ -121,7 +122,7 @@ Phase C, the solver:
    T00 = f(s(S11) * q)
    T11 = f(s(S00) * q)
    T01 = f(s(-Re S01) * q) + j f(s(-Im S01) * q)
-   T10 = conj(T01)
+   T10 = conj(T01)                                             exact
 
 This follows from 1/D ~ q * 2^(-16-n) at the integer scale, so that
 T00 = S11 / D lands at scale 2^-14 after the shift h. A determinant of zero is
@@ -203,7 +204,8 @@ figure                    definition                                            
                           its 91st update packet, deltas sent as fast as the
                           link takes them
 ``mbist_cycles``          from the transfer of the configuration write that        10,000
-                          starts MBIST to ``STATUS.mbist_done``
+                          starts MBIST to ``STATUS.mbist_done``, with the
+                          engine idle and ``out_ready`` held high
 ========================= ======================================================= =========
 
 The latency bound holds for any arrival pattern because the ingress accepts
@@ -321,8 +323,9 @@ Factor slots
 
 The delta store has 2 x 91 factor slots, one per half and sub-band. The
 ingress writes the half selected by its own half bit, which reset clears and
-each ``sym_strobe`` pulse flips. A slot's pending bit is set when its delta is
-complete and queued, and cleared when the factor loader has read it. The
+each ``sym_strobe`` pulse flips. A slot's pending bit is set at the third edge
+after its delta's last word moves, and cleared when the factor loader has read
+it. The
 ingress holds ``in_ready`` low while the slot that a delta header names is
 still pending, so long backpressure and a doubled or missing strobe never
 overwrite a factor that was not used. A strobe that finds any pending bit set
@@ -373,8 +376,8 @@ trusted, since every anchored bit is clear.
 Number the rising edges of ``clk`` that sample ``rst_n`` low from S, the
 first, to L, the last. The port flops clear at edge S+2 and hold ``in_ready``
 and ``out_valid`` low through edge L+3. The rest of the logic is reset at
-edges S+3 to L+3, and every flop runs normally from edge L+4, where
-``in_ready`` can rise at the earliest. A transfer at edge S+1 or earlier is
+edges S+3 to L+3, and every flop runs normally from edge L+4.
+``in_ready`` rises at edge L+4. A transfer at edge S+1 or earlier is
 taken by logic that is not yet in reset, and is lost with that logic's state.
 The first word offered after ``in_ready`` rises is taken.
 

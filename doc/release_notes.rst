@@ -622,9 +622,9 @@ grade.
   ``out_ready``. The grade's reset steps add pulses shorter than a period
   and resets during an update and during MBIST, which pass on the grade and
   on release 1.1's RTL (``make eco-bench-pulses``). The simulation has no
-  delays, so no pulse edge falls on a clock edge. The bench sets no upper
-  bound on the time for ``in_ready`` to rise after a reset, since the
-  specification gives none.
+  delays, so no pulse edge falls on a clock edge. The bench does not check
+  that ``in_ready`` rises at edge L+4 of a reset, as the specification
+  (section Reset) gives it.
 - The ECO's fill and decap changes in row 342 are outside sign-off's frozen
   comparison, which leaves fill cells out. The ECO stage lists them (run
   ``eco_reset``).

@@ -84,7 +84,7 @@ These limits of what was checked apply to release 3.0, 3.1 or 4.0, or the grade:
 - Sign-off's RTL check leaves two registers (`u_solver.sum1[1][1]` and `[2][1]`) to random cycles, and `make equivalence-points` proves both.
 - The one surviving mutant, a reset value in the sequencer, is shown by the project's own proof to change no output.
 - The bench injects a stuck data bit per macro only, and does not reach the saturation of the 16-bit counters.
-- The simulation has no delays, so no reset pulse edge falls on a clock edge, and the bench sets no bound on `in_ready` rising after a reset.
+- The simulation has no delays, so no reset pulse edge falls on a clock edge, and the bench does not check that `in_ready` rises at edge L+4 of a reset.
 - The `engine_busy` mutant without its `push_pending` term is killed only by the errata steps, which sign-off's coverage and mutant draw do not see.
 - The grade of releases 2.0 and 2.1 meets the 3% IR drop only with the SoC's straps every 46 um (3.11% at 92 um). Releases 3.0 and 3.1 meet it at both pitches.
 - The grade's views come from its own layout, whose clock tree, Liberty arcs and insertion delay differ from the 1.0 GHz part's.
