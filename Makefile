@@ -324,6 +324,7 @@ include status/ctu_status.mk
 include lp/lp.mk
 include lp/grade_lp.mk
 include compact/compact.mk
+include order/order.mk
 include flow/handoff.mk
 include flow/paths.mk
 include flow/picture.mk

@@ -183,7 +183,8 @@ before a reset or a clock stop. A delta dropped for an unanchored sub-band
 never sets ``engine_busy``.
 
 Releases 1.0 to 2.0 differ on ``mbist_busy``, ``mbist_done`` and
-``engine_busy``: see the errata in the integration notes.
+``engine_busy``, and releases 1.0 to 4.0 on a clear that waits behind reads.
+The integration notes give these errata.
 
 Symbol strobe
 -------------

@@ -67,6 +67,10 @@ step compact-floorplan make compact-check-floorplan
 step grade-lp-place make grade-lp-place
 step grade-lp-early make grade-lp-early
 step grade-lp-spares make check-spares CHECK_STAGE=place SPARES_BUILD=build/ctu_1g1_lp
+step order-sources make order-sources
+step order-function signoff_step build/ci/order-function run signoff/ctu_lp_order.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci-order-function
+step order-bench-frozen make order-bench-frozen
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
 step formal make formal formal-broken
