@@ -332,8 +332,8 @@ include doc/doc.mk
 
 # Sign-off of release 1.0's layout built from scratch, with the project's own
 # checks, then those of release 1.1's ECO, the 1.1 GHz grade, release 2.1's two
-# ECOs, release 3.0, release 3.1 and release 4.0, each with its own; every one
-# runs, and any that fails fails the target
+# ECOs, releases 3.0, 3.1 and 4.0 and the three ECOs of release 4.1, each with
+# its own; every one runs, and any that fails fails the target
 
 signoff: gds final_picture eco-gds eco-picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
@@ -352,6 +352,10 @@ signoff: gds final_picture eco-gds eco-picture
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-lp-signoff || status=1; \
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
+	$(MAKE) --no-print-directory order-bench-frozen || status=1; \
+	$(MAKE) --no-print-directory lp-order-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-lp-order-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-order-signoff || status=1; \
 	exit $$status
 
 picture: place

@@ -944,3 +944,32 @@ their pins. Release 4.0 is signed off by
 shared settings with the compact die's feed points, freezes ports and pin
 order against release 1.0's final DEF, and sets goals on the die area
 (64,561 um2) and on power (129.9 mW, release 3.0's derived goal).
+
+Release 4.1: configuration writes behind held responses
+-------------------------------------------------------
+
+The configuration registers take a write while a read response waits in
+their response register, since a write makes no response: their ready is
+``cfg_wr_valid || !resp_valid``. A write that reaches the configuration
+registers is therefore taken in the next cycle, whatever the output holds,
+and no packet behind it on the link is counted before it. Reads still wait
+until the response register is free (interface specification, section
+Registers). Every other rule, cycle figure, mode, scan and MBIST rule stays
+as in release 3.0, whose patched sources release 4.1 extends.
+
+The three current parts take the fix without a new layout. Each changes the
+routed layout of the release that it replaces in the metal layers alone, on
+two spare gates of one group: a NAND2 or NOR2 of the response flag and the
+write flag gives the new ready or its complement, and an inverter the other.
+No cell is added, removed, moved or resized, and only the nets whose pins
+change are routed again. Each part keeps the limits, goals, outline, pins
+and clock tree of the release that it changes, and is signed off against the
+synthesis of the fixed RTL at its clock:
+
+=======================  ===============================  ==================================
+part                     changes                          sign-off configuration
+=======================  ===============================  ==================================
+release 1.0's slot       release 3.0, 1.0 GHz             ``signoff/ctu_lp_order.toml``
+1.1 GHz grade            release 3.1, 909 ps              ``signoff/ctu_1g1_lp_order.toml``
+SoC's smaller slot       release 4.0, 1.0 GHz             ``signoff/ctu_compact_order.toml``
+=======================  ===============================  ==================================

@@ -71,6 +71,9 @@ step order-sources make order-sources
 step order-function signoff_step build/ci/order-function run signoff/ctu_lp_order.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci-order-function
 step order-bench-frozen make order-bench-frozen
+step grade-lp-order-function signoff_step build/ci/grade-lp-order-function run signoff/ctu_1g1_lp_order.toml \
+    --only lock,design,bench --out build/signoff/ci-grade-lp-order-function
+step order-map make order-map-placed order-map-placed-fail
 step floorplan make check-floorplan
 step check-cases make check-scripts-fail
 step formal make formal formal-broken
