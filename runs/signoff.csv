@@ -56,6 +56,25 @@ ctu_1g1_lp,setup_slack_ns,0.045977
 ctu_1g1_lp,synth_cells,57110
 ctu_1g1_lp,timed_endpoints,84770
 ctu_1g1_lp,wire_length_um,1.08139e+06
+ctu_1g1_lp_order,bench_busy_end_ns,64952
+ctu_1g1_lp_order,bench_busy_start_ns,3189
+ctu_1g1_lp_order,bench_latency_cycles,296
+ctu_1g1_lp_order,bench_mbist_cycles,5132
+ctu_1g1_lp_order,bench_sweep_cycles,22602
+ctu_1g1_lp_order,bench_update_cycles,248
+ctu_1g1_lp_order,cell_area_um2,10935.7
+ctu_1g1_lp_order,core_area_um2,70570.3
+ctu_1g1_lp_order,die_area_um2,71734.5
+ctu_1g1_lp_order,excepted_endpoints,8
+ctu_1g1_lp_order,exceptions,11
+ctu_1g1_lp_order,hold_slack_ns,0.010923
+ctu_1g1_lp_order,max_delays_ns,1
+ctu_1g1_lp_order,period_ns,0.909
+ctu_1g1_lp_order,power_mw,138.953
+ctu_1g1_lp_order,setup_slack_ns,0.045977
+ctu_1g1_lp_order,synth_cells,57517
+ctu_1g1_lp_order,timed_endpoints,84770
+ctu_1g1_lp_order,wire_length_um,1.08147e+06
 ctu_1g1_status,bench_busy_end_ns,64952
 ctu_1g1_status,bench_busy_start_ns,3189
 ctu_1g1_status,bench_latency_cycles,296
@@ -94,6 +113,25 @@ ctu_compact,setup_slack_ns,0.036676
 ctu_compact,synth_cells,54903
 ctu_compact,timed_endpoints,84742
 ctu_compact,wire_length_um,1.07987e+06
+ctu_compact_order,bench_busy_end_ns,71376
+ctu_compact_order,bench_busy_start_ns,3504
+ctu_compact_order,bench_latency_cycles,296
+ctu_compact_order,bench_mbist_cycles,5132
+ctu_compact_order,bench_sweep_cycles,22602
+ctu_compact_order,bench_update_cycles,248
+ctu_compact_order,cell_area_um2,10504.2
+ctu_compact_order,core_area_um2,62831.6
+ctu_compact_order,die_area_um2,63930.4
+ctu_compact_order,excepted_endpoints,8
+ctu_compact_order,exceptions,11
+ctu_compact_order,hold_slack_ns,0.008294
+ctu_compact_order,max_delays_ns,1
+ctu_compact_order,period_ns,1
+ctu_compact_order,power_mw,125.84
+ctu_compact_order,setup_slack_ns,0.036676
+ctu_compact_order,synth_cells,55085
+ctu_compact_order,timed_endpoints,84742
+ctu_compact_order,wire_length_um,1.0799e+06
 ctu_eco,bench_busy_end_ns,71376
 ctu_eco,bench_busy_start_ns,3504
 ctu_eco,bench_latency_cycles,296
@@ -132,6 +170,25 @@ ctu_lp,setup_slack_ns,0.042541
 ctu_lp,synth_cells,54903
 ctu_lp,timed_endpoints,84888
 ctu_lp,wire_length_um,1.06221e+06
+ctu_lp_order,bench_busy_end_ns,71376
+ctu_lp_order,bench_busy_start_ns,3504
+ctu_lp_order,bench_latency_cycles,296
+ctu_lp_order,bench_mbist_cycles,5132
+ctu_lp_order,bench_sweep_cycles,22602
+ctu_lp_order,bench_update_cycles,248
+ctu_lp_order,cell_area_um2,10560.6
+ctu_lp_order,core_area_um2,70570.3
+ctu_lp_order,die_area_um2,71734.5
+ctu_lp_order,excepted_endpoints,8
+ctu_lp_order,exceptions,11
+ctu_lp_order,hold_slack_ns,0.014187
+ctu_lp_order,max_delays_ns,1
+ctu_lp_order,period_ns,1
+ctu_lp_order,power_mw,125.544
+ctu_lp_order,setup_slack_ns,0.042541
+ctu_lp_order,synth_cells,55085
+ctu_lp_order,timed_endpoints,84888
+ctu_lp_order,wire_length_um,1.06226e+06
 ctu_status,bench_busy_end_ns,71376
 ctu_status,bench_busy_start_ns,3504
 ctu_status,bench_latency_cycles,296
