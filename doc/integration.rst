@@ -692,24 +692,87 @@ three points                      92 um         1.76%       1.76%
 if either rail is over 3%. The drop is worst at the clock root under the
 south opening, below the lowest feed points.
 
+Release 4.1 and errata
+----------------------
+
+Release 4.1 makes the configuration registers take a write while a read
+response is held, so that a ``CONTROL`` clear right behind reads no longer
+erases the count of a malformed packet that follows it (run record
+``order_fix``; Coastline-CTU specification, section Release 4.1:
+configuration writes behind held responses). It comes as three parts, each
+the layout of release 3.0, 3.1 or 4.0 with two of its spare gates rewired in
+the metal layers. Every cell, the outline, the pins, the clock tree and the
+boundary budgets stay those of the layout that a part changes, so each part
+drops into the slot of that release with the same abstract, and the sections
+of that release above hold for it. Take each part's views from its own
+hand-off folder:
+
+=======================  ================  =====================================  ================
+part                     changes           hand-off folder                        port arcs, SS/FF
+=======================  ================  =====================================  ================
+``ctu_lp_order``         release 3.0       ``build/ctu_lp_order/handoff/``        2.9/3.1 ps
+                                           (``make lp-order-handoff``)
+``ctu_1g1_lp_order``     release 3.1       ``build/ctu_1g1_lp_order/handoff/``    2.6/2.8 ps
+                                           (``make grade-lp-order-handoff``)
+``ctu_compact_order``    release 4.0       ``build/ctu_compact_order/handoff/``   2.4/2.6 ps
+                                           (``make compact-order-handoff``)
+=======================  ================  =====================================  ================
+
+In every part the abstract is the same file as that of the release that it
+changes, and so are the scan chain and macro tables. The netlist differs by
+the pins of the two spares in use, and the spare table marks them with the
+function that they carry (``ready_nand`` or ``ready_nor``). The Liberty
+views differ from those of the release that a part changes by at most
+0.03 ps in any arc, except the 1.1 GHz part's slow view: its minimum period
+is 875.6 ps against 871.9 ps for release 3.1, since the clear path through
+the new NAND2 is now the worst path of the flow's own timing at SS.
+
+Releases 1.0 to 4.0 stay as released, with this erratum besides those of
+section Release 2.1 and errata:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 8 38
+
+   * - fault
+     - what releases 1.0 to 4.0 do
+     - severity
+     - workaround
+   * - clear behind reads
+     - The configuration registers take a write only while their response
+       register is empty, but the ingress counts a malformed packet as soon
+       as its header arrives. With two or three reads right ahead of a
+       ``CONTROL`` clear, or with responses held at the output, the clear
+       waits behind a response, the malformed packet that follows it is
+       counted first, and the clear then erases that count:
+       ``BAD_PACKETS`` reads 0 after the packet. ``DROPPED_DELTAS`` is not
+       affected, since a delta header waits behind a pending write.
+     - minor
+     - Send a configuration read between a clear and the next packet. The
+       read waits behind the clear, and every packet behind the read waits
+       for it.
+
 Choosing a part by slot
 -----------------------
 
-===================================  ===========================  ===========================
-slot                                 part                         why
-===================================  ===========================  ===========================
-release 1.0's, 308.934 x 232.200 um  release 3.0 (1.0 GHz) or     the same abstract as every
-                                     3.1 (1.1 GHz), or an         part before 4.0
-                                     earlier part of the clock
-                                     you need
-the revised slot, at most 64,561     release 4.0 (1.0 GHz)        the only part whose die
-um2 (90% of release 1.0's)                                        fits; there is no 1.1 GHz
-                                                                  part for it
-===================================  ===========================  ===========================
+===================================  ==============================  ===========================
+slot                                 part                            why
+===================================  ==============================  ===========================
+release 1.0's, 308.934 x 232.200 um  release 4.1 on 3.0 (1.0 GHz,    the same abstract as every
+                                     ``ctu_lp_order``) or on 3.1     part before 4.0
+                                     (1.1 GHz,
+                                     ``ctu_1g1_lp_order``), or an
+                                     earlier part of the clock you
+                                     need
+the revised slot, at most 64,561     release 4.1 on 4.0 (1.0 GHz,    the only part whose die
+um2 (90% of release 1.0's)           ``ctu_compact_order``)          fits, with release 4.0's
+                                                                     abstract; there is no
+                                                                     1.1 GHz part for it
+===================================  ==============================  ===========================
 
-Release 4.0 has its own outline and pin places, so it does not drop into
-release 1.0's slot without moving your buses' pins, and no earlier part fits
-the revised slot.
+Release 4.0 and its part of release 4.1 have their own outline and pin
+places, so they do not drop into release 1.0's slot without moving your
+buses' pins, and no earlier part fits the revised slot.
 
 Choosing a part by strap pitch
 ------------------------------
@@ -726,10 +789,13 @@ release 3.0                         1.0 GHz     1.10%      1.47%
 grade, releases 2.0 and 2.1         1.1 GHz     2.78%      3.11%, over the 3%
 release 3.1                         1.1 GHz     1.20%      1.63%
 release 4.0, its own slot           1.0 GHz     1.69%      1.76%
+release 4.1, on 3.0                 1.0 GHz     1.10%      1.47%
+release 4.1, on 3.1                 1.1 GHz     1.20%      1.63%
+release 4.1, on 4.0, its own slot   1.0 GHz     1.69%      1.76%
 ==================================  ==========  =========  ==============================
 
 The figures are the VDD drop, which is the larger on every part. With straps
-every 92 um, take release 3.0 or 3.1, or a 1.0 GHz part of an earlier
+every 92 um, take release 4.1 on 3.0 or 3.1, or a 1.0 GHz part of an earlier
 release. The grade of releases 2.0 and 2.1 needs straps every 46 um.
 
 Estimates

@@ -4,12 +4,13 @@ Coastline-CTU release notes
 Every release of Coastline-CTU up to 3.1 takes the same slot in the SoC, with
 release 1.0's outline, pins, pin order and macro places; release 4.0 takes
 the SoC's revised, smaller slot with a floorplan of its own and release
-1.0's ports and pin order. Release 1.0 was laid out
+1.0's ports and pin order, and release 4.1 changes the layouts of 3.0, 3.1
+and 4.0. Release 1.0 was laid out
 from the RTL at 1.0 GHz. Each later release either changes a routed layout by
 an ECO or lays the block out again, and release 2.0 added a second part for
 the slot, the 1.1 GHz grade. The commit of each release below is the one
 whose fresh clone its release run built and signed off. You find the targets
-of the current parts, releases 3.0, 3.1 and 4.0, in the README.
+of the current parts, the three of release 4.1, in the README.
 
 =======  ========  ==============================================  ===============  ===============
 release  clock     change                                          release run      commit
@@ -27,6 +28,9 @@ release  clock     change                                          release run  
 3.1      1.1 GHz   release 3.0's RTL laid out again at 909 ps      ``release_3_1``  ``6024f1a``
 4.0      1.0 GHz   release 3.0's RTL on a new floorplan in the     ``release_4_0``  ``f091478``
                    SoC's smaller slot, 89.1% of release 1.0's die
+4.1      both      a configuration write taken while a response    ``release_4_1``  ``11c5ad0``
+                   is held, by metal-only ECOs of spare gates on
+                   the layouts of 3.0, 3.1 and 4.0
 =======  ========  ==============================================  ===============  ===============
 
 Release 1.0
@@ -558,6 +562,35 @@ registers): 22 of the streamer's 131 stand 129 to 193 um from their pins,
 beside the streamer's control at the west end, and the views' clock-to-output
 carries their wire.
 
+Release 4.1
+-----------
+
+Release 4.1 makes the configuration registers take a write while a read
+response is held (Coastline-CTU specification, section Release 4.1:
+configuration writes behind held responses; run record ``order_fix``). In
+releases 1.0 to 4.0 a ``CONTROL`` clear right behind reads waits for the
+response register, the ingress meanwhile counts a malformed packet that
+follows the clear, and the clear then erases that count. The change is one
+line of the configuration registers (``order/rtl.patch``) with four bench
+steps (``order/tb.patch``) on release 3.0's patches. The steps fail on
+release 3.0's RTL, where all four reads of ``BAD_PACKETS`` return 0 (``make
+order-bench-frozen``), and pass on the fixed RTL at both clocks.
+
+Each current part takes the fix without a new layout, on two spare gates of
+its routed layout rewired in the metal layers, with no cell added, removed,
+moved or resized and every other net's wires unchanged (``order/order.mk``,
+``scripts/ready_spare_eco.py``, run records ``ctu_lp_order``,
+``ctu_1g1_lp_order`` and ``ctu_compact_order``). ``signoff run`` with
+``signoff/ctu_lp_order.toml``, ``signoff/ctu_1g1_lp_order.toml`` and
+``signoff/ctu_compact_order.toml`` gives **SIGNOFF PASS** on each, against
+the synthesis of the fixed RTL at its clock, and every own check passes.
+Every figure of the README's table equals that of the release whose layout
+the part changes.
+
+Releases 1.0 to 4.0 stay as released. The integration notes (section
+Release 4.1 and errata) give the fault and its workaround, a read between a
+clear and the next packet.
+
 Open rows and known limits
 --------------------------
 
@@ -590,6 +623,10 @@ them:
   with 16 such edges, most across the middle band west of the aligned inverse
   columns, with free tracks, and detailed routing is clean (run
   ``ctu_compact``).
+
+The ECOs of release 4.1 routed their six nets incrementally with no edge
+over capacity, and left the global route of the layout that each changes as
+it was, with the row of that layout.
 
 Known limits
 ~~~~~~~~~~~~
@@ -678,6 +715,18 @@ grade.
 - The macro gates' test enable is tied low, an exception to the
   specification's rule for clock gates (section Clock gating). No flop sits
   behind them, so scan is unchanged.
+- Release 4.1's spare mapping compares 55 of the 237 next states behind the
+  response flag on every combination of their leaves and the other 182 on
+  65,536 random vectors. It is sign-off's equivalence check that proves each
+  layout equal to the fixed RTL's synthesis.
+- Release 4.1's bench steps hold the output for 40 cycles from before the
+  reads. Other hold lengths and read counts were tried only in a debug build
+  on release 3.0's RTL, outside the bench.
+- In release 4.1's 1.1 GHz part the flow's own timing, on which the hand-off
+  views are made, gives the clear path through the new NAND2 33.4 ps of
+  setup slack at SS. The slow view's minimum period is therefore 875.6 ps,
+  against 871.9 ps for release 3.1, while sign-off's extraction gives every
+  path at least 46.0 ps (run ``ctu_1g1_lp_order``).
 
 Layout pictures
 ---------------
@@ -685,17 +734,21 @@ Layout pictures
 Each routed layout is drawn from its final DEF into ``doc/``. The grade's
 layouts have the same macros and pins as the 1.0 GHz part's.
 
-==============================  ==================================  ================================
-layout                          picture                             command
-==============================  ==================================  ================================
-1.0, floorplan without wires    ``doc/ctu_floorplan.png``           ``make floorplan_picture``
-1.1                             ``doc/ctu_final.png``               ``make eco-picture``
-2.0, the grade                  ``doc/ctu_1g1_final.png``           ``make grade-picture``
-2.1, 1.0 GHz                    ``doc/ctu_status_final.png``        ``make status-picture``
-2.1, the grade                  ``doc/ctu_1g1_status_final.png``    ``make grade-status-picture``
-3.0                             ``doc/ctu_lp_final.png``            ``make lp-picture``
-3.1                             ``doc/ctu_1g1_lp_final.png``        ``make grade-lp-picture``
-==============================  ==================================  ================================
+============================  ===================================  ===============================
+layout                        picture                              command
+============================  ===================================  ===============================
+1.0, floorplan without wires  ``doc/ctu_floorplan.png``            ``make floorplan_picture``
+1.1                           ``doc/ctu_final.png``                ``make eco-picture``
+2.0, the grade                ``doc/ctu_1g1_final.png``            ``make grade-picture``
+2.1, 1.0 GHz                  ``doc/ctu_status_final.png``         ``make status-picture``
+2.1, the grade                ``doc/ctu_1g1_status_final.png``     ``make grade-status-picture``
+3.0                           ``doc/ctu_lp_final.png``             ``make lp-picture``
+3.1                           ``doc/ctu_1g1_lp_final.png``         ``make grade-lp-picture``
+4.0                           ``doc/ctu_compact_final.png``        ``make compact-picture``
+4.1, on 3.0                   ``doc/ctu_lp_order_final.png``       ``make lp-order-picture``
+4.1, on 3.1                   ``doc/ctu_1g1_lp_order_final.png``   ``make grade-lp-order-picture``
+4.1, on 4.0                   ``doc/ctu_compact_order_final.png``  ``make compact-order-picture``
+============================  ===================================  ===============================
 
 Sources of the releases
 -----------------------
@@ -719,6 +772,12 @@ release  folder          content
                          errata steps
 3.1      ``lp/``         release 3.1's make file (``grade_lp.mk``) and design
                          description (``design_1g1_lp.json``)
+4.0      ``compact/``    release 4.0's design description, arrangements and make
+                         file
+4.1      ``order/``      release 4.1's patches of the RTL and the bench, the
+                         design descriptions of the fixed RTL at both clocks and of
+                         release 3.0's RTL under the 4.1 bench, and the make file
+                         of the three ECOs
 =======  ==============  ============================================================
 
 Commands of earlier releases
@@ -809,6 +868,15 @@ the earlier releases with these:
    * - ``make compact-gds``, ``make compact-signoff``
      - release 4.0's layout under ``build/ctu_compact/``, and its sign-off
        with every own check, hand-off, view check and the 92 um drop
+   * - ``make lp-paths``, ``make grade-lp-paths``, ``make compact-paths``,
+       ``make lp-handoff``, ``make grade-lp-handoff``,
+       ``make compact-handoff``
+     - the worst paths and the hand-off folders of releases 3.0, 3.1 and
+       4.0
+   * - ``make grade-lp-signoff``, ``make grade-lp-ir-wide``,
+       ``make compact-ir-wide``, ``make compact-port-reach``
+     - release 3.1's sign-off and own checks, the drop of 3.1 and 4.0 at
+       92 um, and the reading of release 4.0's output ports
    * - ``make formal``
      - the formal check of the inverse store path
    * - ``make equivalence-points``
@@ -823,6 +891,7 @@ and IR drop for the SoC), ``eco_reset`` (the ECO of 1.1), ``ctu_1g1`` and
 ``ctu_1g1_paths`` (the 1.1 GHz grade and its worst paths), ``status_fix``,
 ``ctu_status`` and ``ctu_1g1_status`` (release 2.1's fix and its two ECOs),
 ``ctu_lp`` (release 3.0), ``ctu_1g1_lp`` (release 3.1), ``ctu_compact``
-(release 4.0) and the release runs ``release_1_0``, ``release_1_1``,
-``release_2_0``, ``release_2_1``, ``release_3_0``, ``release_3_1`` and
-``release_4_0``.
+(release 4.0), ``order_fix``, ``ctu_lp_order``, ``ctu_1g1_lp_order`` and
+``ctu_compact_order`` (release 4.1's fix and its three ECOs) and the release
+runs ``release_1_0``, ``release_1_1``, ``release_2_0``, ``release_2_1``,
+``release_3_0``, ``release_3_1``, ``release_4_0`` and ``release_4_1``.

@@ -75,5 +75,24 @@ coverage, mutants                      100%, 99.8%;        100%, 99.8%;
 cells added, removed, moved, resized   --                  0, 0, 0, 0
 =====================================  ==================  ==================
 
+Own checks
+----------
+
+Every own check passes on the part: the scan flush of 32 chains, the
+four-state reset check, macro paths (136.4 ps into the macros and 146.7 ps
+into the gate enables in ``func``, 61.6 and 76.4 ps in ``mbist``), SLVT
+share 18.84%, M7, floorplan, spares with the two used ones joined, the wire
+comparison, the equivalence points, the hand-off view check (port arcs
+within 2.6 ps at SS and 2.8 ps at FF) and its three bad views, and the drop
+at 92 um (1.63% VDD, 1.45% VSS). The gates give 19.5 to 20.4 ps of slew at
+the macro clock pins at TT, and the macros lead the registers by 55.0 ps at
+SS and 27.9 ps at FF, as in release 3.1.
+
+The hand-off's LEF, scan chain and macro tables equal release 3.1's. Its
+slow Liberty view gives a minimum period of 875.6 ps against 871.9 ps for
+release 3.1, since the views are timed like the flow's stages, where the
+clear path through the new NAND2 has 33.4 ps, and every other arc of the
+two views moved by at most 0.01 ps.
+
 The final DEF has the SHA-256 ``c492aa60...`` and the GDS ``de7e53a8...``.
 Picture: ``doc/ctu_1g1_lp_order_final.png``.

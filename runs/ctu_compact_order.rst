@@ -70,5 +70,20 @@ coverage, mutants                      100%, 99.8%;        100%, 99.8%;
 cells added, removed, moved, resized   --                  0, 0, 0, 0
 =====================================  ==================  ==================
 
+Own checks
+----------
+
+Every own check passes on the part: the scan flush of 32 chains, the
+four-state reset check, macro paths (143.7 ps into the macros and 210.9 ps
+into the gate enables in ``func``, 118.1 and 158.4 ps in ``mbist``), SLVT
+share 10.21%, M7, floorplan, spares with the two used ones joined, the wire
+comparison, the equivalence points, the hand-off view check (port arcs
+within 2.4 ps at SS and 2.6 ps at FF) and its three bad views, and the drop
+at 92 um (1.76% on each rail). The gates give 19.6 to 20.7 ps of slew at the
+macro clock pins at TT, and the macros lead the registers by 66.4 ps at SS
+and 41.4 ps at FF, as in release 4.0. The hand-off's LEF, scan chain and
+macro tables equal release 4.0's, and no arc of its Liberty views moved by
+more than 0.03 ps.
+
 The final DEF has the SHA-256 ``ede4d5b2...`` and the GDS ``2c27b37e...``.
 Picture: ``doc/ctu_compact_order_final.png``.

@@ -95,5 +95,10 @@ and stopped with ``missing input rtl/ctu_macro_clock_gate.sv``; it passes
 with the part's own design description, which ``order/order.mk`` now
 gives it.
 
+The hand-off's LEF, scan chain and macro tables equal release 3.0's, and no
+arc of its Liberty views moved by more than 0.03 ps. The gates give 19.6 to
+20.7 ps of slew at the macro clock pins at TT, and the macros lead the
+registers by 52.7 ps at SS and 26.7 ps at FF, as in release 3.0.
+
 The final DEF has the SHA-256 ``f11ff731...`` and the GDS ``4790cb77...``.
 Picture: ``doc/ctu_lp_order_final.png``.

@@ -54,6 +54,9 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_compact`` (first)     sign-off         36.7 ps     0           8.3 ps     16        0           37,802
 ``ctu_compact``             sign-off, PASS   36.7 ps     0           8.3 ps     16        0           37,802
 ``release_4_0``             release, PASS    36.7 ps     0           8.3 ps     16        0           37,802
+``ctu_lp_order``            ECO, sign-off    42.5 ps     0           14.2 ps    0         0           37,867
+``ctu_1g1_lp_order``        ECO, sign-off    46.0 ps     0           10.9 ps    0         0           38,308
+``ctu_compact_order``       ECO, sign-off    36.7 ps     0           8.3 ps     0         0           37,802
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -92,7 +95,11 @@ first sign-off failed the slew limit on two output port buffers; and the
 signed-off layout with the port buffer ECO. Their area is that of global
 routing, and ``release_4_0`` is the release run: one uninterrupted ``make
 signoff`` of all eight layouts on a fresh clone of ``956249a``, which
-supersedes the composite first run on ``f091478``.
+supersedes the composite first run on ``f091478``. The ``_order`` rows are
+release 4.1, the configuration write fix on the spare gates of releases
+3.0, 3.1 and 4.0 in the metal layers. Their overflow is that of the ECO's
+incremental global route over its six nets, and their area that of the
+layout that each changes, whose cells stay.
 
 Records of checks that stand beside the runs:
 
@@ -118,4 +125,6 @@ record                   what it holds
                          1.1 RTL, the RTL change and its mutants
 ``ctu_compact``          release 4.0's candidate arrangements, crossing counts and trial
                          routes, the layouts tried, and its sign-off
+``order_fix``            release 4.1's fault, the bench steps that fail on the 3.0 RTL,
+                         and the RTL change
 =======================  ==============================================================
