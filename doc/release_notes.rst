@@ -587,6 +587,12 @@ the synthesis of the fixed RTL at its clock, and every own check passes.
 Every figure of the README's table equals that of the release whose layout
 the part changes.
 
+The release run (``runs/release_4_1.rst``), on a fresh clone of commit
+``11c5ad0``, rebuilt the layouts of releases 3.0, 3.1 and 4.0 and the three
+parts to their recorded DEFs and gave SIGNOFF PASS on each part, with every
+own check and bad case, in 8,627 s. ``make signoff`` of all eleven layouts
+was not run for this release.
+
 Releases 1.0 to 4.0 stay as released. The integration notes (section
 Release 4.1 and errata) give the fault and its workaround, a read between a
 clear and the next packet.

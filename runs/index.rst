@@ -57,6 +57,9 @@ run                         stage reached    WNS         TNS         hold       
 ``ctu_lp_order``            ECO, sign-off    42.5 ps     0           14.2 ps    0         0           37,867
 ``ctu_1g1_lp_order``        ECO, sign-off    46.0 ps     0           10.9 ps    0         0           38,308
 ``ctu_compact_order``       ECO, sign-off    36.7 ps     0           8.3 ps     0         0           37,802
+``release_4_1`` (3.0)       release, PASS    42.5 ps     0           14.2 ps    0         0           37,867
+``release_4_1`` (3.1)       release, PASS    46.0 ps     0           10.9 ps    0         0           38,308
+``release_4_1`` (4.0)       release, PASS    36.7 ps     0           8.3 ps     0         0           37,802
 ==========================  ===============  ==========  ==========  =========  ========  ==========  ===========
 
 The first two runs used a stand-in top with the real ports and macros and
@@ -99,7 +102,9 @@ supersedes the composite first run on ``f091478``. The ``_order`` rows are
 release 4.1, the configuration write fix on the spare gates of releases
 3.0, 3.1 and 4.0 in the metal layers. Their overflow is that of the ECO's
 incremental global route over its six nets, and their area that of the
-layout that each changes, whose cells stay.
+layout that each changes, whose cells stay. ``release_4_1`` is their release
+run on a fresh clone of ``11c5ad0``, beside which the layouts of 3.0, 3.1
+and 4.0 were rebuilt to their recorded DEFs.
 
 Records of checks that stand beside the runs:
 

@@ -37,8 +37,11 @@ Release 4.1's figures come from the sign-off of each part's layout, built
 with the flow of commit `aca5410` from the layouts of releases 3.0, 3.1 and
 4.0, which that flow rebuilt to their recorded DEFs, and recorded as the
 rows `ctu_lp_order`, `ctu_1g1_lp_order` and `ctu_compact_order` of
-`runs/signoff.csv` at commit `11c5ad0` (runs of the same names).
-Every figure but the ECO's own equals that of the release whose layout the
+`runs/signoff.csv` at commit `11c5ad0` (runs of the same names). The
+release run `release_4_1`, on a fresh clone of commit `11c5ad0`, rebuilt
+the layouts of 3.0, 3.1 and 4.0 and the three parts to their recorded DEFs
+and gave SIGNOFF PASS on each part, with every own check and bad case and
+all 19 recorded figures equal, in 8,627 s. Every figure but the ECO's own equals that of the release whose layout the
 part changes (runs `ctu_lp`, `ctu_1g1_lp` and `ctu_compact`). The parts at
 1.0 GHz take release 1.0's limits, with release 3.0's derived power goal and,
 for the compact part, the die goal of the smaller slot. The 1.1 GHz grade's
