@@ -83,3 +83,11 @@ about 08:33 to 09:04:35: 36 passed, 0 failed. The five new steps passed:
    ci: grade-lp-order-function passed in 17 s
    ci: order-map passed in 44 s
    36 passed, 0 failed
+
+``.ci/run`` on a fresh clone of commit ``78e0807``, the release run's record,
+from 10:34:17 to 11:13:59 (2,382 s): 36 passed, 0 failed. A ``make -n
+signoff`` started in the working tree to check the make files ran the
+sign-off recipe, since make runs lines that call ``$(MAKE)`` even with
+``-n``, and it ran beside the first 30 minutes of these checks until it was
+stopped. The time is therefore longer than the checks alone take. The
+records of the working tree were not changed by it.
